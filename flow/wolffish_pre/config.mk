@@ -87,7 +87,8 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WOLFFISH_PRE_DIR)/global_placed.tcl
-export POST_RESIZE_TCL = $(WOLFFISH_PRE_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(WOLFFISH_PRE_DIR)/partition_pins.tcl
+export PARTITION_PIN_REACH_UM = 50
 
 # Clock tree
 # The tree builder clocks only the top's registers. The trunk to the
@@ -112,9 +113,12 @@ export SETUP_SLACK_MARGIN = 0
 # Global routing
 # Repair aims 30% under the slew limit and 20% under the capacitance limit,
 # since the routed op buses to the northern partitions came out up to 34%
-# over the slew limit that global routing had met.
+# over the slew limit that global routing had met. After global routing it
+# aims 45% under the slew limit (global_route_pre.tcl).
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+export GRT_SLEW_MARGIN = 45
+export PRE_GLOBAL_ROUTE_TCL = $(WOLFFISH_PRE_DIR)/global_route_pre.tcl
 
 # Final report and GDS
 export POST_FINAL_REPORT_TCL = $(WOLFFISH_PRE_DIR)/final_report.tcl

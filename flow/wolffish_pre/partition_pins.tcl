@@ -1,0 +1,82 @@
+# wolffish_pre buffers at the partition pins
+
+# Buffer every far signal at its partition pin
+# The partition's timing views give its pins no slew limit, so repair leaves
+# the wire into an input, or out of an output, as long as the far cell allows.
+# Flat timing saw a 639 ps edge at a chain input of the northeastern
+# partition. A net whose far end is more than PARTITION_PIN_REACH_UM from the
+# pin gets a buffer just outside the partition's edge at the pin, and repair
+# then drives the rest of the wire against the buffer's own limits.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(PARTITION_PIN_REACH_UM) * $dbu}]
+set master_name BUFx4_ASAP7_75t_L
+
+# Return the centre of a box in database units
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Return the farthest distance from a point to the other pins of a net
+proc far_end {net x y skip} {
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $skip} {
+      continue
+    }
+    lassign [box_centre [$iterm getBBox]] px py
+    set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [box_centre [$bterm getBBox]] px py
+    set far [expr {max($far, abs($px - $x) + abs($py - $y))}]
+  }
+  return $far
+}
+
+set inputs 0
+set outputs 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "pre_sketch"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [box_centre [$iterm getBBox]] x y
+    if {[far_end $net $x $y $iterm] <= $reach} {
+      continue
+    }
+
+    # Stand the buffer 1.5 um outside the edge nearest the pin
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set offset [expr {round(1.5 * $dbu)}]
+    switch $side {
+      0 { set x [expr {[$box xMin] - $offset}] }
+      1 { set x [expr {[$box xMax] + $offset}] }
+      2 { set y [expr {[$box yMin] - $offset}] }
+      3 { set y [expr {[$box yMax] + $offset}] }
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      insert_buffer -buffer_cell $master_name -load_pins [get_pins $pin_name] -location $location \
+        -buffer_name partition_input_$inputs -net_name partition_input_wire_$inputs
+      incr inputs
+    } elseif {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -location $location \
+        -buffer_name partition_output_$outputs -net_name partition_output_wire_$outputs
+      incr outputs
+    }
+  }
+}
+puts "partition pins: $inputs input and $outputs output buffers within [expr {$reach / $dbu}] um reach"
+
+# Repair the wires to the new buffers
+global_connect
+estimate_parasitics -placement
+repair_design_helper
