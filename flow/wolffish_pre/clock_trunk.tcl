@@ -125,7 +125,7 @@ proc resize_to {inst measure target} {
 # A leaf whose sinks span more than 60 um is cut at its widest gap, and the
 # eastern part gets a second buffer. Each buffer stands at the centre of its
 # part. A part of one or two sinks would arrive early on its own buffer, so
-# such a leaf is left whole.
+# the cut is taken only where both parts keep three sinks or more.
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -145,15 +145,15 @@ foreach inst [$block getInsts] {
   if {$span <= 60.0} {
     continue
   }
-  set cut 1
-  for {set i 1} {$i < [llength $sinks]} {incr i} {
+  if {[llength $sinks] < 6} {
+    continue
+  }
+  set cut 3
+  for {set i 3} {$i <= [llength $sinks] - 3} {incr i} {
     if {[lindex $sinks $i 1] - [lindex $sinks [expr {$i - 1}] 1] >
         [lindex $sinks $cut 1] - [lindex $sinks [expr {$cut - 1}] 1]} {
       set cut $i
     }
-  }
-  if {$cut < 3 || [llength $sinks] - $cut < 3} {
-    continue
   }
   set halves [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
   set centres {}
@@ -180,6 +180,58 @@ foreach inst [$block getInsts] {
   incr split
 }
 puts "clock trunk: $split wide leaves split"
+
+# Move each far sink to the nearest leaf of its tree
+# A sink that stands more than 60 um from its leaf buffer, and that the cut
+# could not part from its leaf, joins the nearest other leaf buffer of the
+# same tree. The tree builder put every leaf of a tree at one level. A lone
+# register 81 um from its leaf had 60.6 ps of clock slew at TT.
+proc tree_of {name} {
+  regsub {_east$} [regsub {^clkbuf_leaf_[0-9]+_} $name ""] ""
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set moved 0
+foreach inst $leaves {
+  lassign [$inst getLocation] x y
+  set tree [tree_of [$inst getName]]
+  foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+    set sink [$iterm getInst]
+    if {[string match clk* [$sink getName]]} {
+      continue
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double($dbu)}]
+    if {$distance <= 60.0} {
+      continue
+    }
+    set best {}
+    foreach other $leaves {
+      if {$other eq $inst || [tree_of [$other getName]] ne $tree} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      set reach [expr {(abs($sink_x - $other_x) + abs($sink_y - $other_y)) / double($dbu)}]
+      if {$best eq "" || $reach < [lindex $best 1]} {
+        set best [list $other $reach]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] >= $distance - 20.0} {
+      continue
+    }
+    lassign $best other reach
+    $iterm disconnect
+    $iterm connect [[$other findITerm Y] getNet]
+    puts [format "clock trunk: %s moved from %s (%.1f um) to %s (%.1f um)" [$sink getName] \
+      [$inst getName] $distance [$other getName] $reach]
+    incr moved
+  }
+}
+puts "clock trunk: $moved far sinks moved"
 
 # Find the register tree's root
 # The tree builder drives its root from the port through wire buffers of its
