@@ -9,17 +9,18 @@ WOLFFISH_PRE_SCRIPTS = $(WOLFFISH_PRE_REPO)/flow/common
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 WOLFFISH_PRE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+WOLFFISH_PRE_NUM_CORES = 4
 WOLFFISH_PRE_FLOW = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(WOLFFISH_PRE_CONFIG) \
 	WORK_HOME=$(WOLFFISH_PRE_BUILD) \
-	NUM_CORES=4 \
+	NUM_CORES=$(WOLFFISH_PRE_NUM_CORES) \
 	DONT_USE_CELLS='$(WOLFFISH_PRE_DONT_USE)'
 
 WOLFFISH_PRE_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: wolffish_pre-views wolffish_pre-synth wolffish_pre-floorplan wolffish_pre-place wolffish_pre-picture \
   wolffish_pre-check test-check-floorplan-top wolffish_pre-early ci-early-top \
-  wolffish_pre-cts wolffish_pre-grt wolffish_pre-route wolffish_pre-final wolffish_pre-clock \
+  wolffish_pre-cts wolffish_pre-grt wolffish_pre-route wolffish_pre-eco-route wolffish_pre-final wolffish_pre-clock \
   wolffish_pre-routed-picture wolffish_pre-signoff
 
 # Stop early when the partition's abstract or timing views are missing
@@ -118,9 +119,21 @@ wolffish_pre-cts: wolffish_pre-views
 wolffish_pre-grt:
 	$(WOLFFISH_PRE_FLOW) do-grt
 
-# Detailed routing and fill from the saved global route
+# Detailed routing from the saved global route, then the repair on its wires
+# The router's own database is kept as 5_2_route_drt.odb, and the repair
+# always starts from it.
+wolffish_pre-route: WOLFFISH_PRE_NUM_CORES = 8
 wolffish_pre-route:
-	$(WOLFFISH_PRE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(WOLFFISH_PRE_FLOW) do-5_2_route
+	cp $(WOLFFISH_PRE_RESULTS)/5_2_route.odb $(WOLFFISH_PRE_RESULTS)/5_2_route_drt.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wolffish_pre-eco-route
+
+# Repair slew, setup and hold on the extracted wires, route the changed nets, fill
+wolffish_pre-eco-route: WOLFFISH_PRE_NUM_CORES = 8
+wolffish_pre-eco-route:
+	test -f $(WOLFFISH_PRE_RESULTS)/5_2_route_drt.odb
+	$(WOLFFISH_PRE_FLOW) run RUN_SCRIPT=$(WOLFFISH_PRE_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(WOLFFISH_PRE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report and GDS with the partitions' GDS merged
 wolffish_pre-final: wolffish_pre-views

@@ -1,0 +1,7 @@
+# Parasitics of a routed database
+
+read_db $::env(EXTRACT_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
+puts "extract: wrote $::env(EXTRACT_SPEF)"
