@@ -68,15 +68,12 @@ set_input_delay {*}$report -max 5000 [get_ports {scan_in[71]}]
 set_input_delay {*}$report -min 0 [get_ports {scan_in[71]}]
 set_output_delay {*}$report -max 5000 [get_ports {scan_out[71]}]
 set_output_delay {*}$report -min 0 [get_ports {scan_out[71]}]
+# scan_en is timed against the core clock alone, since the tester drives it
+# with the core chains. It also reaches the report clock's scan flops, whose
+# tree arrives about 340 ps before the core's, so their hold gains that much
+# and their setup keeps most of the other half period.
 set_input_delay {*}$core -max 5000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$report -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$report -min 0 -add_delay [get_ports scan_en]
-# Each clock's delay on scan_en times only its own scan flops. The two trees
-# arrive about 340 ps apart, so a path from the report clock's delay to a core
-# flop would ask the tester for a window that no single scan_en edge has.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_rpt]
-set_false_path -from [get_clocks clk_rpt] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Resets
 # rst_core_n and rst_rpt_n are asynchronous at the pins, and each reaches only

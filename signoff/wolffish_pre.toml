@@ -77,8 +77,8 @@ reason = "outside pins, each synchronized in its own domain; scan_mode holds the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.u_read.acknowledge", "u_fifo.u_read.core_flush", "u_fifo.u_read.read_pointer", "u_fifo.u_write.write_pointer", "u_fifo.u_write.write_request", "u_reset.core_quiesce"]
-reason = "Gray pointers that move one bit a step, and the levels of the flush handshake and the core quiesce flag, whose protocol the FIFO's Murphi model checks with every bit free to land one edge late"
+from = ["u_fifo.u_read.acknowledge", "u_fifo.u_read.core_flush", "u_fifo.u_read.read_pointer", "u_fifo.u_write.write_pointer", "u_fifo.u_write.write_count[7]", "u_fifo.u_write.write_request", "u_reset.core_quiesce"]
+reason = "Gray pointers that move one bit a step, and the levels of the flush handshake and the core quiesce flag, whose protocol the FIFO's Murphi model checks with every bit free to land one edge late. The write pointer's top bit equals the binary count's top bit, so synthesis keeps the register write_count[7] for both"
 
 [[allow]]
 what = "unread_input"
