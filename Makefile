@@ -37,8 +37,8 @@ model:
 ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad
 
 ci-signoff:
-	signoff run signoff/pre_sketch.toml --only lock,design,bench,mutants -j 4 --out build/ci/pre_sketch
-	signoff run signoff/wolffish_pre.toml --only lock,design,bench,mutants -j 4 --out build/ci/wolffish_pre
+	signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/pre_sketch
+	signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/wolffish_pre
 
 ci-early:
 	signoff run signoff/pre_sketch.toml --early $(PRE_BUILD)/results/asap7/pre_sketch/ci/3_3_place_gp.odb \
