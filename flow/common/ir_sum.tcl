@@ -81,34 +81,55 @@ foreach {level path} $levels {
   }
 }
 
-# Report the top's drop at its own cells
-# Sign-off loads each partition at one point, its centre, with the whole
-# partition's current, so the top's figure there also holds the spread of
-# that current along the partition's M6 pins, which the partition's own run
-# now counts. The top's own cells are shown apart from that point, for
-# information only. The supply follows from the report's figures in mV and %.
+# Take the top's drop at its own cells
+# Sign-off draws each partition's whole current at one node of one M6 pin
+# strap at the partition's centre, so its figure there is the drop along a few
+# um of that strap. The partition's own run counts the real path, from the
+# points where the top's M7 straps cross its pins. Those straps are the top's
+# supply pins, which sign-off holds at the supply, so the top adds nothing
+# between them and the partition. The top's share is therefore its worst own
+# cell or memory, and adding it to the partition's drop counts more than
+# either place sees. The supply follows from the report's figures in mV and %.
 set voltages [file join [file dirname $::env(IR_TOP_REPORT)] ir]
 foreach net {VDD VSS} {
   set path [file join $voltages $net.voltage.csv]
-  if {![file readable $path] || ![info exists supply]} {
+  if {![file readable $path]} {
+    fail "wolffish_pre: $path is missing"
+    continue
+  }
+  if {![info exists supply]} {
+    fail "wolffish_pre: the report gives no supply"
     continue
   }
   set own 0.0
   set lumped 0.0
+  set nodes 0
   set file [open $path]
   gets $file
   while {[gets $file line] >= 0} {
-    lassign [split $line ,] instance - - - - volts
+    set fields [split $line ,]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      fail "wolffish_pre: $path has an unread line: $line"
+      break
+    }
+    lassign $fields instance - - - - volts
     set drop [expr {$net eq "VSS" ? $volts : $supply - $volts}]
     if {[regexp {^u_sketch_l\d$} $instance]} {
       set lumped [expr {max($lumped, $drop)}]
     } else {
       set own [expr {max($own, $drop)}]
+      incr nodes
     }
   }
   close $file
-  puts [format "ir_sum: wolffish_pre %s own cells %.3f %%, partitions' centre points %.3f %% (information)" \
-    $net [expr {100 * $own / $supply}] [expr {100 * $lumped / $supply}]]
+  if {!$nodes} {
+    fail "wolffish_pre: $path holds no cell of the top"
+    continue
+  }
+  set own_pct [expr {100 * $own / $supply}]
+  puts [format "ir_sum: wolffish_pre %s own cells and memories %.3f %% over %d pins, partitions' centre points %.3f %% (sign-off's figure, not added)" \
+    $net $own_pct $nodes [expr {100 * $lumped / $supply}]]
+  dict set drops $net wolffish_pre $own_pct
 }
 
 # Add the levels per rail
