@@ -155,7 +155,7 @@ The partition's grid uses M1 and M2 rails, M5 straps that cross the memories' M4
 Top floorplan
 -------------
 
-The top's outline is derived from the partition's abstract. Two partitions of 158.76 um and a vertical channel of 12 um, with a margin of ten sites at the west and east edges so that no rail or strap below M7 reaches the die edge, give a width of 330.6 um. A 3:2 landscape rectangle on whole rows is then 220.3 um high, which leaves a strip of about 47 um along the south edge under two partition rows and a horizontal channel of 11.9 um.
+The top's outline is derived from the partition's abstract. Two partitions of 159.516 um and a vertical channel of just under 12 um, with a margin of ten sites at the west and east edges so that no rail or strap below M7 reaches the die edge, give a width of 332.1 um. A 3:2 landscape rectangle on whole rows is then 221.4 um high, which leaves a strip of about 47 um along the south edge under two partition rows and a horizontal channel of 11.9 um.
 
 The four partitions form a 2 by 2 block in the north, level 0 and 1 in the south row and level 2 and 3 in the north row. The western pair stands as placed and the eastern pair is mirrored about the vertical axis, so that every partition's pin cluster faces the vertical channel. The northern pair's clusters meet at the centre cross, and their buses run down the vertical channel to the strip. The southern pair is not mirrored about the horizontal axis, because its op and estimate buses begin and end in the strip, so its clusters lie on the strip's north edge at the foot of the channel. A trial with the southern pair mirrored used 5% more wire and nearly twice the M7, and shortened no path.
 
@@ -167,3 +167,31 @@ Clock insertion budget
 ----------------------
 
 The core clock must reach every register of the hierarchy within 595 ps of the southwest pin, with 100 ps of skew. The routed partition's own tree has a mean insertion delay of 242 ps at SS (223 to 262 ps), so the top's trunk has about 330 ps to reach the farthest partition clock pin, about 380 um of Manhattan distance from the corner, and its own registers are balanced to the partitions' internal registers.
+
+RTL freeze and outlines
+-----------------------
+
+The RTL is frozen at commit ``32074cb``, the last change to ``rtl/``, which made the report FIFO follow the flush protocol that the Murphi model verified. Both levels are built from it. From here on an RTL change needs a reason from a report, a review or a failing test, and the two functional changes are applied as patches in ``eco/`` to a copy, so that ``make`` still rebuilds the frozen database.
+
+The outlines as built are given below, with ``die_area_um2`` as sign-off reports it for the partition and as the top's floorplan sets it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - die_area_um2
+     - Core (um)
+     - Ratio
+   * - ``pre_sketch``
+     - 159.516 by 81.000
+     - 12,920.8
+     - 157.356 by 78.840
+     - 2.00:1
+   * - ``wolffish_pre``
+     - 332.100 by 221.400
+     - 73,526.9
+     - 331.020 by 220.860
+     - 1.5000:1
+
+The partition's core follows from its synthesized netlist at the 47% starting utilization. The cells of the frozen RTL take 3,569.0 um2 and the eight memories 2,247.2 um2, so the core must hold 12,374 um2. At 2:1 that is 157.3 by 78.7 um, which whole sites and rows round to 157.356 by 78.840 um, or 46.9%. The die adds 1.08 um on each side. The top is not sized by utilization. Its width is two partitions, the vertical channel of 11.988 um and margins of ten sites, and its height is set by the 3:2 ratio on whole rows. That leaves a strip of 46.98 um along the south edge and a horizontal channel of 11.880 um, and the top's own cells and memories take 17.2% of the strip.

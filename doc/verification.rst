@@ -340,6 +340,8 @@ The bench and mutant checks were last run at both levels with four threads, from
 
 Both ended with ``SIGNOFF PARTIAL`` and passed lock (2 of 2 items), design (14 of 14), bench (16 of 16 at the top, 15 of 15 at the partition) and mutants (2 of 2). All twelve runs pass at both levels. The earlier run of the first eight, before the FIFO change, also passed the ``collide`` run from seeds 1 to 8, each from a zero, an all-ones and a random initial state, on the partition's mutant netlist with no mutant on. That was not repeated. Coverage, gate-level simulation and every later check were not run.
 
+Coverage runs in CI from the RTL freeze on, through sign-off's ``coverage`` check on the twelve runs. Its last run at both levels (``signoff run ... --only lock,design,bench,coverage``) gave 100% of lines (180) and branches (64) at the partition, and 100% of lines (508) and 99.5% of branches (188 of 189) at the top. No pragma switches coverage off and nothing is excluded. The branch never taken is the report write side's start of a flush while the acknowledge of the previous flush is still high (``rtl/pre_report_write.sv``, line 76, the move to ``FLUSH_WAIT``). Only back-to-back flushes a few ``clk_rpt`` cycles apart reach it, and the bench has no run that does. The FIFO's Murphi model waits for a low acknowledge only from its flush-done state, so this move of the RTL is checked by neither, and it is listed as a gap.
+
 .. list-table::
    :header-rows: 1
 
