@@ -89,6 +89,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(WOLFFISH_PRE_DIR)/global_placed.tcl
 export POST_RESIZE_TCL = $(WOLFFISH_PRE_DIR)/partition_pins.tcl
 export PARTITION_PIN_REACH_UM = 50
+# Timing repair must not take out the buffers at the partition pins. The
+# views time a pin without regard to its slew, so repair removed the buffer of
+# the most critical chain input and left 694 ps at the pin.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Clock tree
 # The tree builder clocks only the top's registers. The trunk to the

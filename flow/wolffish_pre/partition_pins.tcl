@@ -76,6 +76,71 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "partition pins: $inputs input and $outputs output buffers within [expr {$reach / $dbu}] um reach"
 
+# Buffer the northern partitions' wires at the centre cross
+# A wire between the strip and a northern partition climbs the vertical
+# channel and turns into the horizontal one at the cross. Repair buffers such
+# a wire along its straight estimate, which crosses a partition, so routed it
+# came out up to 1.6 times as slow as estimated. A buffer at the cross splits
+# it where it turns.
+set boxes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pre_sketch"} continue
+  $inst getBBox
+}]
+set middle_x [expr {[[$block getDieArea] xMax] / 2}]
+set middle_y [expr {[tcl::mathop::+ {*}[lmap box $boxes {$box yMin}]] / [llength $boxes]}]
+set west_edge [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box xMin] < $middle_x ? [$box xMax] : 0}}]]
+set east_edge [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box xMin] < $middle_x ? 1e12 : [$box xMin]}}]]
+set south_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMin] < $middle_y ? [$box yMax] : 0}}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] < $middle_y ? 1e12 : [$box yMin]}}]]
+set cross_x [expr {($west_edge + $east_edge) / 2}]
+set cross_y [expr {($south_top + $north_bottom) / 2}]
+set cross [list [expr {$cross_x / double($dbu)}] [expr {$cross_y / double($dbu)}]]
+
+# Return whether a net has a pin south of the horizontal channel
+proc reaches_south {net limit} {
+  foreach iterm [$net getITerms] {
+    lassign [box_centre [$iterm getBBox]] x y
+    if {$y < $limit} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [box_centre [$bterm getBBox]] x y
+    if {$y < $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set crossings 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^partition_(input|output)_[0-9]+$} $name -> kind]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y <= $south_top} {
+    continue
+  }
+  if {$kind eq "input"} {
+    set net [[$inst findITerm A] getNet]
+    if {[reaches_south $net $south_top]} {
+      insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/A] -location $cross \
+        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings
+      incr crossings
+    }
+  } else {
+    set net [[$inst findITerm Y] getNet]
+    if {[reaches_south $net $south_top]} {
+      insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -location $cross \
+        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings
+      incr crossings
+    }
+  }
+}
+puts [format "partition pins: %d buffers at the centre cross (%.2f, %.2f)" $crossings {*}$cross]
+
 # Repair the wires to the new buffers
 global_connect
 estimate_parasitics -placement
