@@ -33,5 +33,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Estimate congestion
-# Global routing here only estimates overflow and is not saved.
-global_route -allow_congestion -congestion_iterations 30 -verbose
+# Global routing here only estimates overflow and is not saved. The clock
+# nets are left out, since they have no tree yet, and with the partition's
+# unbuffered clock of 1,656 sinks the router stopped on an edge usage of 65535
+# (GRT-0229).
+global_route -allow_congestion -congestion_iterations 30 -skip_large_fanout_nets 1000 -verbose
