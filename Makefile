@@ -9,7 +9,7 @@ RTL_TOP := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all lint bench model ci ci-signoff ci-early signoff signoff-build signoff-checks
+.PHONY: all lint bench model ci ci-signoff ci-early signoff signoff-build signoff-checks check-vt-final
 
 all: wolffish_pre-place
 
@@ -60,4 +60,9 @@ signoff-build:
 	$(MAKE) --no-print-directory wolffish_pre-cts wolffish_pre-grt wolffish_pre-route wolffish_pre-final
 
 signoff-checks: check-four-state check-scan-shift-pre_sketch check-scan-shift-wolffish_pre \
-  check-flat-timing check-ir-sum wolffish_pre-check wolffish_pre-clock
+  check-flat-timing check-ir-sum check-vt-final wolffish_pre-check wolffish_pre-clock
+
+# Count threshold flavours on both final databases
+check-vt-final:
+	PRE_ODB=$(PRE_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 4 -exit flow/common/count_vt.tcl
+	PRE_ODB=$(WOLFFISH_PRE_RESULTS)/6_final.odb openroad -no_init -no_splash -threads 4 -exit flow/common/count_vt.tcl

@@ -71,6 +71,7 @@ flat_timing = FLAT_CORNER=$(1) FLAT_SETUP=$(if $(filter SS,$(1)),1,0) \
 # would end short of the partition's pins. The feed generator holds the top's
 # abstract against the partition's database and stops on any difference.
 flat-abstract:
+	mkdir -p $(FLAT_BUILD)
 	$(call ir_sources,u_sketch_l0,$(FLAT_BUILD)/abstract_check.toml,make flat-abstract,$(FLAT_TOP_ODB),$(FLAT_PART_ODB))
 
 flat-timing-SS flat-timing-FF: flat-timing-%: flat-abstract $(call flat_libs,SS) $(call flat_libs,FF)
