@@ -81,7 +81,10 @@ puts "partition pins: $inputs input and $outputs output buffers within [expr {$r
 # channel and turns into the horizontal one at the cross. Repair buffers such
 # a wire along its straight estimate, which crosses a partition, so routed it
 # came out up to 1.6 times as slow as estimated. A buffer at the cross splits
-# it where it turns.
+# it where it turns. A second buffer at the foot of the vertical channel
+# splits it again where it leaves the strip, since repair had also buffered
+# the part below the cross along a straight line through a southern partition
+# (flat timing read -1.9 ps at u_sketch_l3 on scan_in[54]).
 set boxes [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pre_sketch"} continue
   $inst getBBox
@@ -92,9 +95,11 @@ set west_edge [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box xMin] < $midd
 set east_edge [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box xMin] < $middle_x ? 1e12 : [$box xMin]}}]]
 set south_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box yMin] < $middle_y ? [$box yMax] : 0}}]]
 set north_bottom [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box yMin] < $middle_y ? 1e12 : [$box yMin]}}]]
+set south_bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
 set cross_x [expr {($west_edge + $east_edge) / 2}]
 set cross_y [expr {($south_top + $north_bottom) / 2}]
 set cross [list [expr {$cross_x / double($dbu)}] [expr {$cross_y / double($dbu)}]]
+set foot [list [expr {$cross_x / double($dbu)}] [expr {($south_bottom - 1.5 * $dbu) / double($dbu)}]]
 
 # Return whether a net has a pin south of the horizontal channel
 proc reaches_south {net limit} {
@@ -126,20 +131,26 @@ foreach inst [$block getInsts] {
   if {$kind eq "input"} {
     set net [[$inst findITerm A] getNet]
     if {[reaches_south $net $south_top]} {
-      insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/A] -location $cross \
-        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings
+      set cross_buffer [insert_buffer -buffer_cell $master_name -load_pins [get_pins $name/A] -location $cross \
+        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings]
+      insert_buffer -buffer_cell $master_name -load_pins [get_pins [get_full_name $cross_buffer]/A] -location $foot \
+        -buffer_name partition_foot_$crossings -net_name partition_foot_wire_$crossings
       incr crossings
     }
   } else {
     set net [[$inst findITerm Y] getNet]
     if {[reaches_south $net $south_top]} {
-      insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -location $cross \
-        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings
+      set cross_buffer [insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -location $cross \
+        -buffer_name partition_cross_$crossings -net_name partition_cross_wire_$crossings]
+      set cross_net [get_nets -of_objects [get_pins [get_full_name $cross_buffer]/Y]]
+      insert_buffer -buffer_cell $master_name -net $cross_net -location $foot \
+        -buffer_name partition_foot_$crossings -net_name partition_foot_wire_$crossings
       incr crossings
     }
   }
 }
-puts [format "partition pins: %d buffers at the centre cross (%.2f, %.2f)" $crossings {*}$cross]
+puts [format "partition pins: %d buffers at the centre cross (%.2f, %.2f) and as many at the channel's foot (%.2f, %.2f)" \
+  $crossings {*}$cross {*}$foot]
 
 # Repair the wires to the new buffers
 global_connect
