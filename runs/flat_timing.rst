@@ -146,3 +146,17 @@ Only the functional mode was timed flat, at SS and FF. The shift mode, the TT co
 
    ir_sources: FAIL, the top's abstract of pre_sketch is 158382 80460, the partition's die 159516 81000 at (0 0)
    check-flat-timing: FAIL
+
+The rebuilt levels
+------------------
+
+On the top rebuilt from the frozen RTL, with the partition from a clean checkout, ``make check-flat-timing`` first missed by 1.9 ps at ``scan_in[54]`` into ``u_sketch_l3``, which buffers at the foot of the vertical channel then mended (``wolffish_pre_rebuild.rst``). On that layout::
+
+   flat: SS setup WNS +1.7 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: SS hold WNS +11.2 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: SS clock hierarchy, 18829 registers, insertion min 463.3 max 514.1 ps (at most 595), skew 50.8 ps (at most 100)
+   flat: FF hold WNS +2.6 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: FF clock hierarchy, 18829 registers, insertion min 284.7 max 324.0 ps (at most 595), skew 39.3 ps (at most 100)
+   check-flat-timing: pass
+
+The worst setup is ``scan_in[57]`` into ``u_sketch_l3`` (+1.7 ps), and the worst hold is inside each partition at FF, ``sweep_counters[85]`` into the write data of ``gen_row[3].u_row/u_mem_b`` (+2.6 ps), the same as in the partition's own sign-off. The notes on the abstract check above no longer apply, since both levels now stand on one abstract.

@@ -125,3 +125,15 @@ Not checked
 -----------
 
 The top is fed over the whole length of its M7 straps, which are its pins, so no bump or pad resistance is counted at either level. Current density is not judged. The memories' power is the estimate above, and both drops are at the typical corner of sign-off's workload. The feeds were first written from the top's ``2_floorplan.odb`` and written again from its ``6_final.odb`` of 03:12, with the same result. The partition's figures come from its ``6_final.odb`` of 02:06. The sum above was run after that database had been replaced, so ``ir_sum.tcl`` also refused the partition's report as out of date, and its figures stand for the pair of databases named here only.
+
+The rebuilt levels
+------------------
+
+The partition's run with the feeds of ``signoff/pre_sketch.sources.toml`` (225 a rail, from the rebuilt top) gives 1.251% on VDD and 1.256% on VSS. The script now adds the top's own cells and memories, read from its ``ir/NET.voltage.csv``, and prints sign-off's centre-point figure without adding it. On the top with buffers at the foot of the vertical channel (``wolffish_pre_rebuild.rst``), ``make check-ir-sum`` gave::
+
+   ir_sum: wolffish_pre VDD own cells and memories 0.738 % over 74384 pins, partitions' centre points 3.174 % (sign-off's figure, not added)
+   ir_sum: VDD pre_sketch 1.251 % + wolffish_pre 0.738 % = 1.989 % (at most 3.0 %)
+   ir_sum: VSS pre_sketch 1.256 % + wolffish_pre 0.918 % = 2.173 % (at most 3.0 %)
+   ir_sum: pass
+
+Sign-off's own ``ir`` check of the top still reads 3.17% and 2.67% at the partitions' centre points, and stays open in ``signoff/pending`` as a fault of the command. The figures above are at the typical corner and rest on the memories' estimated power.

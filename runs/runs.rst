@@ -110,3 +110,59 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - 0
      - 0
      - 6,223
+   * - wolffish_pre rebuilt on the frozen RTL, placed (``wolffish_pre_rebuild.rst``)
+     - 3_place
+     - +43.0
+     - 0
+     - -32.9 (ideal clocks)
+     - 0 (estimate)
+     - not run
+     - 54,458
+   * - wolffish_pre rebuilt, routed with a slew margin of 30% (``wolffish_pre_rebuild.rst``)
+     - 6_final
+     - +16.1 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 0
+     - 0
+     - 54,685
+   * - wolffish_pre first repair on the routed wires, set aside (``wolffish_pre_rebuild.rst``)
+     - 5_2_route
+     - -129.5
+     - not measured
+     - +15.3
+     - 0
+     - 0
+     - not measured
+   * - wolffish_pre routed with a slew margin of 45% after global routing (``wolffish_pre_rebuild.rst``)
+     - 6_final
+     - +12.9 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - 54,734
+   * - wolffish_pre with far clock sinks moved, routed (``wolffish_pre_rebuild.rst``)
+     - 6_final
+     - +15.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 54,735
+   * - wolffish_pre with cross buffers and every buffer kept, from a clean checkout by ``make signoff`` (``wolffish_pre_rebuild.rst``)
+     - 6_final
+     - +13.3 (sign-off), flat -1.9
+     - 0 (sign-off), flat -1.9
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 54,712
+   * - wolffish_pre with buffers at the foot of the vertical channel (``wolffish_pre_rebuild.rst``)
+     - 6_final
+     - +8.1 (sign-off), flat +1.7
+     - 0
+     - +11.2 (sign-off)
+     - 0
+     - 0
+     - 54,696

@@ -13,3 +13,18 @@ pre_sketch,setup_slack_ns,0.018072
 pre_sketch,synth_cells,24564
 pre_sketch,timed_endpoints,23547
 pre_sketch,wire_length_um,193462
+wolffish_pre,bench_lookup_latency,15
+wolffish_pre,bench_mops,1000
+wolffish_pre,cell_area_um2,1652.05
+wolffish_pre,core_area_um2,73109.1
+wolffish_pre,die_area_um2,73526.9
+wolffish_pre,excepted_endpoints,88
+wolffish_pre,exceptions,19
+wolffish_pre,hold_slack_ns,0.011183
+wolffish_pre,max_delays_ns,1
+wolffish_pre,period_ns,1
+wolffish_pre,power_mw,311.312
+wolffish_pre,setup_slack_ns,0.008069
+wolffish_pre,synth_cells,7134
+wolffish_pre,timed_endpoints,11033
+wolffish_pre,wire_length_um,170426
