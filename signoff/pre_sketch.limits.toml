@@ -29,3 +29,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 47% starting utilization at 2:1 gives a core of
+# 157.356 by 78.840 um, and the die adds 1.08 um on each side (159.516 by 81.000 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12921

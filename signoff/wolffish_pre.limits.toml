@@ -76,3 +76,9 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_latency"
 max = 18
+
+# outline at RTL freeze: two partitions wide with one channel under 12 um,
+# 3:2 on whole rows (332.100 by 221.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 73527
