@@ -9,6 +9,16 @@ package pre_model_pkg;
   localparam int COUNTERS = 1024;
   localparam int TENANTS = 256;
 
+  // Revision 1 adds the update limit and the report slots. Build with
+  // +define+REVISION_1 to make it the default of every new model.
+`ifdef REVISION_1
+  localparam bit REVISION = 1;
+`else
+  localparam bit REVISION = 0;
+`endif
+  localparam bit [6:0] LIMIT_REGISTER = 7'h10;
+  localparam int RULE_OCCUPANCY = 96;
+
   localparam bit [15:0] GENERATOR [MAX_ROWS] = '{
     16'h8005, 16'h1021, 16'h3D65, 16'h8BB7, 16'hA097, 16'hC867, 16'h0589, 16'h6F63
   };
@@ -109,8 +119,14 @@ package pre_model_pkg;
     bit [31:0] config_errors;
     bit [15:0] holding;
     bit walk_started;
+    bit revision;
+    bit [3:0] limit_exponent [LEVELS];
+    longint phase_origin;
+    longint fifo_seen [$];
+    longint fifo_issued [$];
 
-    function new();
+    function new(bit with_revision = REVISION);
+      revision = with_revision;
       reset();
     endfunction
 
@@ -127,6 +143,9 @@ package pre_model_pkg;
       config_errors = 0;
       holding = 0;
       walk_started = 0;
+      foreach (limit_exponent[level]) limit_exponent[level] = 0;
+      phase_origin = 0;
+      fifo_flush();
     endfunction
 
     function void copy(pre_model other);
@@ -142,6 +161,11 @@ package pre_model_pkg;
       config_errors = other.config_errors;
       holding = other.holding;
       walk_started = other.walk_started;
+      revision = other.revision;
+      limit_exponent = other.limit_exponent;
+      phase_origin = other.phase_origin;
+      fifo_seen = other.fifo_seen;
+      fifo_issued = other.fifo_issued;
     endfunction
 
     // Hash and estimate
@@ -168,6 +192,12 @@ package pre_model_pkg;
       return classify(score(estimates, entry), entry);
     endfunction
 
+    // Largest update of a level, 65,535 in the base and for k = 0
+    function bit [15:0] update_limit(int level);
+      if (!revision || limit_exponent[level] == 0) return 16'hFFFF;
+      return 16'((17'd1 << limit_exponent[level]) - 17'd1);
+    endfunction
+
     // Report with conservative update
     function void report(bit [80:0] data);
       bit ipv6;
@@ -178,16 +208,26 @@ package pre_model_pkg;
       key = data[63:0];
       for (int level = 0; level < LEVELS; level++) begin
         bit [16:0] sum;
+        bit [15:0] limit;
         bit [15:0] update;
         sum = 17'(estimate(level, ipv6, key)) + 17'(weight);
-        update = sum[16] ? 16'hFFFF : sum[15:0];
+        limit = update_limit(level);
+        update = (sum > 17'(limit)) ? limit : sum[15:0];
         for (int row = 0; row < ROWS; row++) begin
           bit [9:0] place;
+          bit [16:0] doubled;
           bit [15:0] written;
           place = index(level, row, ipv6, key);
           written = update;
-          // An unswept word takes min(2U, 65535), which halves to 32,767 at most
-          if (sweep_active && int'(place[9:3]) >= sweep_word && written > 16'd32767) written = 16'd32767;
+
+          // Take half of the doubled write in an unswept word
+          // The doubled value saturates at 65,535, so a limit of 32,767 or less
+          // always reads back whole.
+          if (sweep_active && int'(place[9:3]) >= sweep_word) begin
+            doubled = {update, 1'b0};
+            if (doubled > 17'h0FFFF) doubled = 17'h0FFFF;
+            written = doubled[16:1];
+          end
           if (written > counter[level][row][place]) counter[level][row][place] = written;
         end
       end
@@ -243,11 +283,66 @@ package pre_model_pkg;
       register_number = address[6:0];
       if (register_number < MAX_ROWS) return (register_number < ROWS) ? seed[level][register_number] : 16'h0000;
       if (register_number == 8) return 16'(ROWS);
+      if (revision && register_number == int'(LIMIT_REGISTER)) return {12'h000, limit_exponent[level]};
       return 16'h0000;
     endfunction
 
     function bit address_mapped(bit [11:0] address);
       return address < 12'h420 || (address >= 12'h800 && address < 12'hC00);
+    endfunction
+
+    // Anchor the slot phase at the first step of the init walk
+    function void walk_begin(longint slot);
+      phase_origin = slot;
+    endfunction
+
+    // Log a report by the last clk_core edge before the clk_rpt edge that accepted it
+    function void fifo_accept(longint core_edge);
+      fifo_seen.push_back(core_edge);
+    endfunction
+
+    // Log a report issued in a slot, numbered by the edge that launches it
+    function void fifo_issue(longint slot);
+      fifo_issued.push_back(slot);
+    endfunction
+
+    // Forget the reports of a flush or a core reset
+    function void fifo_flush();
+      fifo_seen.delete();
+      fifo_issued.delete();
+    endfunction
+
+    // Count the occupancy loaded at a clk_core edge
+    // A report counts from the third clk_core edge after the clk_rpt edge that
+    // accepted it, or the fourth when its pointer bit lands late, and it still
+    // counts at the edge that launches its own slot.
+    function int occupancy(longint core_edge, bit late);
+      int count;
+      count = 0;
+      foreach (fifo_seen[number]) if (core_edge >= fifo_seen[number] + (late ? 4 : 3)) count++;
+      foreach (fifo_issued[number]) if (fifo_issued[number] < core_edge) count--;
+      return count;
+    endfunction
+
+    function bit report_slot(longint slot);
+      return ((slot - phase_origin) & 64'd3) == 0;
+    endfunction
+
+    // Slot m follows the report slot rule when the occupancy of edge m - 3 is 96 or more
+    function bit rule_governs(longint slot, bit late);
+      return revision && occupancy(slot - 3, late) >= RULE_OCCUPANCY;
+    endfunction
+
+    // Give desc_ready at edge slot - 1, which would accept the slot's descriptor
+    function bit desc_ready_open(longint slot, bit late);
+      return !(rule_governs(slot, late) && report_slot(slot));
+    endfunction
+
+    // Decide whether a slot without a descriptor may take the head report
+    function bit report_allowed(longint slot, longint last_report, bit late);
+      if (slot < last_report + 4) return 0;
+      if (rule_governs(slot, late) && !report_slot(slot)) return 0;
+      return 1;
     endfunction
 
     // One descriptor in its slot, giving its result word
@@ -277,6 +372,7 @@ package pre_model_pkg;
           else if (address == ADDR_PERIOD_LOW) sweep_period[15:0] = value[15:0];
           else if (address == ADDR_PERIOD_HIGH) sweep_period[31:16] = value[15:0];
           else if (address >= ADDR_LEVEL && address[6:0] < 7'(ROWS)) seed[address[9:8]][address[6:0]] = value[15:0];
+          else if (revision && address >= ADDR_LEVEL && address[6:0] == LIMIT_REGISTER) limit_exponent[address[9:8]] = value[3:0];
           return answer_word(KIND_WRITE, address, 0);
         end
         KIND_READ: begin
