@@ -1,7 +1,8 @@
 -- Partition pipeline model
 -- Cut to finish in five minutes: at most two reports a run, starting from memories whose
 -- counters all hold one value (0 to 7), and a sweep or clear walk starts only after the
--- steps of the one before have left the pipeline.
+-- steps of the one before have left the pipeline. The update limit starts at its reset
+-- value and is written at most once a run, between the two reports.
 
 const
   WORDS : 2;
@@ -9,12 +10,19 @@ const
   WEIGHT_MAX : 2;
   REPORT_BUDGET : 2;
 
+  -- Update limit of revision 1, 2^k - 1, or COUNT_MAX for k = 0. The write sets the
+  -- largest k, whose limit is half the counter maximum like 32,767 at k = 15.
+  EXPONENT_MAX : 2;
+  LIMIT_WRITES : 1;
+
   -- Mutations, all off in the checked model
   READ_NEW_WORD : false;
   EARLY_ENTRIES : 3;
   EARLY_STEPS : 3;
   LATE_ENTRIES : 6;
   STRICT_SCALE : false;
+  -- A limit write also governs the reports issued this many slots before it
+  LIMIT_LATE : 0;
 
   -- Positions after the edge that latches the read address. P0 and P1 only delay an
   -- operation, so it enters here. It meets its forwarding history in the six positions
@@ -32,6 +40,8 @@ type
   Swept : 0..WORDS;
   Count : 0..COUNT_MAX;
   Weight : 0..WEIGHT_MAX;
+  Exponent : 0..EXPONENT_MAX;
+  Sum : 0..COUNT_MAX + WEIGHT_MAX;
   Kind : enum { IDLE, REPORT, SWEEP, CLEAR_STEP };
 
   Line : array[Lane] of Count;
@@ -45,6 +55,9 @@ type
     stamp_active : boolean;
     stamp_next : Swept;
     value : array[Row] of Count;
+    read : array[Row] of Count;
+    unswept : array[Row] of boolean;
+    sum : Sum;
     line : array[Row] of Line;
     want_line : array[Row] of Line;
   end;
@@ -61,6 +74,8 @@ var
   clear_active : boolean;
   clear_next : Word;
   reports_left : 0..REPORT_BUDGET;
+  exponent : Exponent;
+  limit_writes_left : 0..LIMIT_WRITES;
 
 function Min(a : Count; b : Count) : Count;
 begin
@@ -75,6 +90,22 @@ end;
 function Saturate(x : 0..2 * COUNT_MAX + WEIGHT_MAX) : Count;
 begin
   if x > COUNT_MAX then return COUNT_MAX; else return x; endif;
+end;
+
+function Limit(e : Exponent) : Count;
+var power : Count;
+begin
+  if e = 0 then return COUNT_MAX; endif;
+  power := 1;
+  for i := 1 to e do
+    power := 2 * power;
+  end;
+  return power - 1;
+end;
+
+function Capped(x : Sum; e : Exponent) : Count;
+begin
+  if x > Limit(e) then return Limit(e); else return x; endif;
 end;
 
 function Unswept(op : Op; r : Row) : boolean;
@@ -148,11 +179,27 @@ begin
   return position - edges;
 end;
 
+-- Raise the rows of a report to its update, doubled where unswept (P7)
+-- A report takes the limit of the newest write in an earlier slot. The partition gets this
+-- from a copy of the register that a write loads at its own P6, which is after the P6 cycle
+-- of every earlier report and before that of every later one.
+procedure Raise(var op : Op; e : Exponent);
+var sum : Count;
+begin
+  sum := Capped(op.sum, e);
+  for r : Row do
+    if op.unswept[r] then
+      op.value[r] := Max(op.read[r], Saturate(2 * sum));
+    else
+      op.value[r] := Max(op.read[r], sum);
+    endif;
+  end;
+end;
+
 -- Run one operation from P2 to the write register at issue. Nothing issued later can
 -- reach it, so the result equals the cycle-by-cycle one and the state stays small.
 procedure Pass(var op : Op);
 var least : Count;
-    sum : Count;
 begin
   switch op.kind
   case REPORT:
@@ -189,20 +236,16 @@ begin
   case REPORT:
     least := COUNT_MAX;
     for r : Row do
-      if Unswept(op, r) then
+      op.read[r] := op.value[r];
+      op.unswept[r] := Unswept(op, r);
+      if op.unswept[r] then
         least := Min(least, op.value[r] / 2);
       else
         least := Min(least, op.value[r]);
       endif;
     end;
-    sum := Saturate(least + op.weight);
-    for r : Row do
-      if Unswept(op, r) then
-        op.value[r] := Max(op.value[r], Saturate(2 * sum));
-      else
-        op.value[r] := Max(op.value[r], sum);
-      endif;
-    end;
+    op.sum := least + op.weight;
+    Raise(op, exponent);
 
   case SWEEP:
     for k := LATE_ENTRIES - 1 to 0 by -1 do
@@ -222,6 +265,11 @@ begin
   undefine op.weight;
   undefine op.stamp_active;
   undefine op.stamp_next;
+  if op.kind != REPORT | LIMIT_LATE = 0 then
+    undefine op.read;
+    undefine op.unswept;
+    undefine op.sum;
+  endif;
   if op.kind != REPORT then
     undefine op.lane;
     undefine op.value;
@@ -356,6 +404,8 @@ ruleset start : Count do
     clear_active := false;
     undefine clear_next;
     reports_left := REPORT_BUDGET;
+    exponent := 0;
+    limit_writes_left := LIMIT_WRITES;
   end;
 end;
 
@@ -418,7 +468,8 @@ ruleset wa : Word; la : Lane; wb : Word; lb : Lane; weight : Weight do
     for r : Row do
       least := Min(least, logical[r][op.word[r]][op.lane[r]]);
     end;
-    sum := Saturate(least + weight);
+    sum := Capped(least + weight, exponent);
+    assert exponent = 0 | sum <= COUNT_MAX / 2 "a limit above half the counter maximum";
 
     -- A counter not yet swept holds twice its value, so it cannot take more than half the maximum
     for r : Row do
@@ -437,7 +488,30 @@ ruleset wa : Word; la : Lane; wb : Word; lb : Lane; weight : Weight do
       op.want_line[r] := physical[r][w];
     end;
     Clock(op);
+
+    -- Forget the limit once no report is left to take it
+    if reports_left = 0 then
+      exponent := 0;
+      limit_writes_left := 0;
+    endif;
   end;
+end;
+
+-- Write the update limit in a descriptor slot
+rule "limit write"
+  !clear_active & limit_writes_left > 0 & reports_left > 0 & reports_left < REPORT_BUDGET
+==>
+begin
+  exponent := EXPONENT_MAX;
+  limit_writes_left := limit_writes_left - 1;
+
+  -- Let the write reach reports already issued, as a limit taken too late would
+  for i := P2 to WRITE_REG do
+    if i < P2 + LIMIT_LATE & pipe[i].kind = REPORT then
+      Raise(pipe[i], exponent);
+    endif;
+  end;
+  Clock(Idle());
 end;
 
 rule "sweep start"
