@@ -34,7 +34,8 @@ model:
 	$(MAKE) -C models model
 
 # Continuous integration
-ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad
+ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad \
+  check-model-revision test-model-revision-bad
 
 ci-signoff:
 	signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/pre_sketch

@@ -106,3 +106,39 @@ test-scan-shift-bad:
 	else \
 	  echo "test-scan-shift-bad: FAIL, the run was refused for another reason"; exit 1; \
 	fi
+
+# Reference model check of revision 1
+CHECKS_MODEL_DIR = $(CHECKS_BUILD)/model_revision
+CHECKS_MODEL_BENCH = $(CHECKS_ROOT)/tests/model_revision/model_revision_tb.sv
+CHECKS_MODEL_BUILD = verilator --binary -Wno-fatal -j 4 --top-module model_revision_tb -Mdir $(1)/obj $(2) $(CHECKS_MODEL_BENCH)
+
+.PHONY: check-model-revision test-model-revision-bad
+
+check-model-revision:
+	mkdir -p $(CHECKS_MODEL_DIR)/model
+	$(call CHECKS_MODEL_BUILD,$(CHECKS_MODEL_DIR)/model,$(CHECKS_ROOT)/model/pre_model_pkg.sv) > $(CHECKS_MODEL_DIR)/model/build.log 2>&1 || \
+	  { tail -n 20 $(CHECKS_MODEL_DIR)/model/build.log; echo "check-model-revision: FAIL, the bench did not build"; exit 1; }
+	$(CHECKS_MODEL_DIR)/model/obj/Vmodel_revision_tb | tee $(CHECKS_MODEL_DIR)/model/run.out
+	grep -q "^model_revision: [0-9]* passed, 0 failed$$" $(CHECKS_MODEL_DIR)/model/run.out
+	@echo "check-model-revision: PASS"
+
+# The model check must refuse a model without the update limit
+test-model-revision-bad:
+	mkdir -p $(CHECKS_MODEL_DIR)/bad
+	sed -f $(CHECKS_ROOT)/tests/cases/model_revision_bad/no_limit.sed $(CHECKS_ROOT)/model/pre_model_pkg.sv \
+	  > $(CHECKS_MODEL_DIR)/bad/pre_model_pkg.sv
+	if cmp -s $(CHECKS_ROOT)/model/pre_model_pkg.sv $(CHECKS_MODEL_DIR)/bad/pre_model_pkg.sv; then \
+	  echo "test-model-revision-bad: FAIL, the edit found nothing to change"; exit 1; \
+	fi
+	$(call CHECKS_MODEL_BUILD,$(CHECKS_MODEL_DIR)/bad,$(CHECKS_MODEL_DIR)/bad/pre_model_pkg.sv) > $(CHECKS_MODEL_DIR)/bad/build.log 2>&1 || \
+	  { tail -n 20 $(CHECKS_MODEL_DIR)/bad/build.log; echo "test-model-revision-bad: FAIL, the bench did not build"; exit 1; }
+	if $(CHECKS_MODEL_DIR)/bad/obj/Vmodel_revision_tb > $(CHECKS_MODEL_DIR)/bad/run.out 2>&1; then \
+	  tail -n 5 $(CHECKS_MODEL_DIR)/bad/run.out; \
+	  echo "test-model-revision-bad: FAIL, the model without the limit passed"; exit 1; \
+	fi
+	grep "FAIL" $(CHECKS_MODEL_DIR)/bad/run.out | head -n 5
+	if grep -q "FAIL level 0 with k = 4 = 100, expected 15" $(CHECKS_MODEL_DIR)/bad/run.out; then \
+	  echo "test-model-revision-bad: pass, the model without the limit was refused"; \
+	else \
+	  echo "test-model-revision-bad: FAIL, the model was refused for another reason"; exit 1; \
+	fi

@@ -41,13 +41,14 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command. It installs missing packages and runs `make ci`. |
-| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, and the four-state simulation, each check with its bad input. About 16 minutes. |
+| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation, and the reference model's check of revision 1, each check with its bad input. About 16 minutes. |
 | `make signoff` | Both levels from a clean checkout to GDS, the full `signoff run` of each, and the project's own checks. It runs outside CI. Its one run from a clean checkout took 1 h 40 min and failed on two faults since fixed (`runs/wolffish_pre_rebuild.rst`). |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
+| `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
 `build/` holds every result and is never committed.
 
