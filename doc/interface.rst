@@ -3,7 +3,7 @@ wolffish-PRE interface
 
 wolffish-PRE scores the source address of every packet descriptor that it is given. It keeps four count-min sketches of decayed violation weight, one for each prefix length, and the violation reports that you send it raise the counters of the reported prefixes. A lookup reads the estimate of its source at all four lengths, weights each by the tenant's level weight, takes the largest, and compares it with the tenant's three thresholds to give a two-bit class. Configuration travels in band on the descriptor stream, and every descriptor gets exactly one result word, a fixed number of cycles after it is accepted.
 
-This document specifies what you see at the ports of ``wolffish_pre`` and of its partition ``pre_sketch``, and the outcome wherever two requests meet on one counter, word, tenant entry or register. Sizes and timing budgets are derived in the plan.
+This document specifies what you see at the ports of ``wolffish_pre`` and of its partition ``pre_sketch``, and the outcome wherever two requests meet on one counter, word, tenant entry or register. Sizes and timing budgets are derived in the plan. Revision 1, which is delivered beside the base, differs from it only as section Revision 1 states.
 
 Ports of wolffish_pre
 ---------------------
@@ -398,7 +398,7 @@ Statistics counters are 32 bits wide and wrap. A read of a low half also copies 
      - 
      - 
      - 0
-     - Reserved for per-level fields. Read 0, writes ignored.
+     - Reserved for per-level fields. Read 0, writes ignored. Revision 1 uses ``10`` (see Revision 1).
 
 Other partition addresses read 0 and ignore writes.
 
@@ -510,3 +510,137 @@ Partition pre_sketch
      - Scan chain ends
 
 An operation on the bus in the cycle after edge *k* gives its ``est_data`` in the cycle after edge *k* + 10. The partition's scan chains are chains 16 *l* to 16 *l* + 15 of the top's ``scan_in`` and ``scan_out`` for level *l*. Chains 64 to 70 are the top's own ``clk_core`` chains and chain 71 its ``clk_rpt`` chain.
+
+Revision 1
+----------
+
+Revision 1 adds two changes to the base: a limit on the update of every partition, and report slots at the top. Everything else in this document holds for both. As long as software leaves every limit at its reset value and the core counts fewer than 96 reports in the FIFO, revision 1 behaves exactly like the base.
+
+Update limit
+~~~~~~~~~~~~
+
+Each level has its own four-bit limit exponent *k* in partition register ``10``, ``LIMIT``. A report's update at that level is
+
+   U = min(m + w, L), where L = 65535 for k = 0 and L = 2^k - 1 for k from 1 to 15
+
+and every row counter of the key becomes max(counter, U), as in the base (section Scoring). *k* resets to 0, which keeps the base limit of 65,535 until you write it. Only reports use *k*. Lookups, sweep steps and clear steps work as in the base, and a write of *k* changes no counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition register
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``10``
+     - ``LIMIT``
+     - RW
+     - 0
+     - Bits 3:0 limit exponent *k* of this level. Bits 15:4 read 0.
+   * - ``11`` to ``1F``
+     - 
+     - 
+     - 0
+     - Reserved. Read 0, writes ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Address of ``LIMIT``
+     - Alias (``address[7]`` = 1)
+   * - 0
+     - ``810``
+     - ``890``
+   * - 1
+     - ``910``
+     - ``990``
+   * - 2
+     - ``A10``
+     - ``A90``
+   * - 3
+     - ``B10``
+     - ``B90``
+
+A configuration write to one of these addresses stores ``data[3:0]`` as *k* of that level and ignores ``data[63:4]``. It is answered with a configuration write word that carries the address. A configuration read is answered with *k* in bits 3:0 of the read data and 0 in bits 15:4. Like every partition register access, it reaches only the level that ``address[9:8]`` names, travels in its slot on that level's op bus (``op_kind`` 4 or 5, ``op_index`` ``10``, ``op_value[3:0]`` the new *k*), returns its read data on ``est_data`` and counts in ``STAT_CONFIG``. A core reset sets *k* of every level to 0, and a clear walk leaves it as it is.
+
+The base answers the same accesses as any reserved partition address: a write gives a write word and changes nothing, and a read returns 0, which is also what revision 1 returns after reset. To tell the two apart, write a nonzero *k* and read it back. On the base the read returns 0 and every update still saturates at 65,535.
+
+*k* follows the slot order of section Issue and ordering like every register. The cases where it meets another rule are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write of *k* issued between two reports to one counter, at any distance
+     - The write governs the later report only. The earlier report uses the old *k*. The later report's minimum includes the earlier update, so if that update stands above the new limit, U = L and the counter keeps the earlier value.
+   * - A report whose counters already stand above L, because they were raised before *k* was written or lowered
+     - No counter is lowered. A row above L keeps its value, since max(counter, U) is at least the counter. When the minimum m is above L, U = L and no counter of the key changes. Lookups see such a value until sweeps have halved it below L.
+   * - A report during a sweep to a counter whose word has not been swept yet (section Sweep)
+     - The report writes max(counter, min(2U, 65535)) as in the base, and the doubled value is not limited to L. For *k* from 1 to 15, U is at most 32,767, so 2U fits in 16 bits, the counter reads U until its word is swept and holds U after that. The exception of 32,767 arises only with *k* = 0.
+   * - A write of *k* at one level
+     - The other levels keep their own *k*, so one report can be limited at one level and not at another. The score takes each level's estimate as it stands.
+   * - A write of *k*, then a read of ``LIMIT`` of that level
+     - The read returns the value of the newest write in an earlier slot.
+   * - A write of *k* and a lookup, sweep step or clear step, in either order
+     - Neither affects the other, so their order is free.
+
+Report slots
+~~~~~~~~~~~~
+
+When the report FIFO is nearly full, revision 1 makes descriptors give way to reports, so that reports take one slot in four.
+
+Slots are numbered from the first step of the init walk after a core reset, which is slot 0, and slot *s* is issued at the *s*-th ``clk_core`` edge after it. Every slot whose number is a multiple of four is a report slot. The init walk ends with its step in slot 255, at whose edge ``desc_ready`` rises, so if *E* is that edge, the report slots are the slots of edges *E* + 1 + 4 *j*. Clear walks do not change the numbering.
+
+The core counts the reports in the FIFO at every ``clk_core`` edge. A report counts from the third ``clk_core`` edge after the ``clk_rpt`` edge that accepted it, or from the fourth when its write pointer bit passes the synchronizer one edge late. A report still counts at the edge of the slot that issues it and no longer at the edge after that. The count is 0 while the core side takes part in a flush. ``STATUS`` bits 15:8 return the count loaded at the edge of the read's own slot, in the base as well.
+
+Slot *m* is governed by the rule when the count loaded at edge *m* - 3 is 96 or more. In a governed slot:
+
+1. If *m* is a report slot, ``desc_ready`` is low at edge *m* - 1, so no descriptor is accepted for slot *m*. It falls at edge *m* - 2 and rises again at edge *m* - 1 unless a walk, a reset or the rule keeps it low. The slot issues the FIFO head if the spacing of four slots allows, or else a sweep step if a sweep is under way or waiting, or else nothing.
+2. If *m* is not a report slot, no report is issued in it. Without a descriptor it takes a sweep step or stays idle.
+
+A slot that is not governed follows the base rules of section Issue and ordering. There is no hysteresis: the rule stops in the first slot whose count reads below 96 and starts again in the same way. Report slots are four slots apart, so with descriptors offered in every cycle and the count at 96 or more, reports take exactly one slot in four and descriptors the other three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count loaded at edge *m* - 3
+     - Slot *m*
+   * - 95 or less
+     - Base rules. A report is issued in the earliest slot without a descriptor that the spacing allows.
+   * - 96
+     - Governed
+   * - 97 or more
+     - Governed
+
+For example, with 97 reports counted and none arriving, report slot *m* issues one. The count at edge *m* + 1 is 96, so slot *m* + 4 is governed and issues another, and the count at edge *m* + 5 is 95, so slot *m* + 8 follows the base rules.
+
+The cases where the rule meets another rule are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lookup latency
+     - Every accepted descriptor is issued in the next slot and gives its result word 15 cycles after acceptance, as in the base. The rule only lowers ``desc_ready`` and never delays an accepted descriptor.
+   * - Configuration access
+     - An access is a descriptor, so it is never issued in a governed report slot. It waits at the port for that cycle and keeps its place in the slot order. A read of ``STATUS`` or ``STAT_REPORTS`` in a later slot counts the report of a report slot.
+   * - ``CONTROL`` write that starts a clear walk
+     - If the slot after the write's slot is a governed report slot, no descriptor is accepted for it and the walk starts in that slot.
+   * - Clear walk or init walk
+     - The walk takes every slot, report slots included, and reports wait in the FIFO. ``desc_ready`` is low during the walk as in the base. It rises after the last step, or one edge later when the slot after next is a governed report slot.
+   * - Sweep
+     - Sweep steps take the slots that hold neither a descriptor nor a report, a governed report slot without a report included. While descriptors are offered in every cycle and the rule governs, the sweep gets no slot, as in the base when descriptors fill every slot, and a period that elapses then counts as an overrun.
+   * - Spacing of four slots
+     - The spacing holds in every slot. A report issued in one of the three slots before the first governed report slot, while those slots were not governed, blocks that report slot, which then takes a sweep step or stays idle. Every later report slot can take a report.
+   * - No report waiting in a governed report slot
+     - This happens only while the core side takes part in a flush. ``desc_ready`` is low all the same, and the slot takes a sweep step or stays idle.
+   * - Core reset while the FIFO holds more than 96 reports
+     - ``desc_ready`` falls and every report in the FIFO is dropped, as in section Resets. Slots before the core logic is reset may still issue reports by the rule, and the reset and the init walk clear their effect. The count restarts at 0, and the slot numbering restarts with the init walk.
+   * - Report domain reset while the FIFO holds more than 96 reports
+     - ``rpt_ready`` falls and the write side starts a flush, as in section Resets. The core side follows the rule until it sees the flush request. At the next edge it empties its head register and its count reads 0, so at most the three slots after that edge are still governed, and a report slot among them has ``desc_ready`` low and takes a sweep step or stays idle. Which of the FIFO's reports are issued before the flush and which are dropped depends on the phase of the two clocks and is free, as in the base. Lookups and configuration accesses go on in every other slot.
+
+The report FIFO, ``rpt_ready`` and the flush handshake are the same as in the base.

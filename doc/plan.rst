@@ -195,3 +195,72 @@ The outlines as built are given below, with ``die_area_um2`` as sign-off reports
      - 1.5000:1
 
 The partition's core follows from its synthesized netlist at the 47% starting utilization. The cells of the frozen RTL take 3,569.0 um2 and the eight memories 2,247.2 um2, so the core must hold 12,374 um2. At 2:1 that is 157.3 by 78.7 um, which whole sites and rows round to 157.356 by 78.840 um, or 46.9%. The die adds 1.08 um on each side. The top is not sized by utilization. Its width is two partitions, the vertical channel of 11.988 um and margins of ten sites, and its height is set by the 3:2 ratio on whole rows. That leaves a strip of 46.98 um along the south edge and a horizontal channel of 11.880 um, and the top's own cells and memories take 17.2% of the strip.
+
+Revision 1
+----------
+
+Revision 1 adds the update limit and the report slots of the interface specification (section Revision 1) to the frozen database as an engineering change. The floorplan, macros, power grid and clock tree stay as built. New cells are placed in the existing rows, every new flop joins the nearest existing ``clk_core`` leaf and the scan chain of its strip, and each level may move at most 2% of its instances. Both changes are patches in ``eco/``, so ``make`` still rebuilds the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - New flops
+   * - ``pre_sketch_regs``
+     - ``LIMIT`` register at partition address ``10`` and its read data
+     - 4
+   * - ``pre_sketch``, ``pre_sketch_centre``
+     - A copy of *k* for the update, loaded when a ``LIMIT`` write reaches P6, with the write's flag carried from P1 to P5. The saturation flag is formed in the P6 cycle and registered, and selects between the sum and L at P7 in place of ``SUM_LIMIT``.
+     - 4 + 5 + 1
+   * - ``pre_issue``
+     - Two-bit slot phase, reset with the core logic. The rule's flag from the occupancy register, delayed by two edges for the report gate, and the ``desc_ready`` term at phase 2.
+     - 4
+   * - ``pre_ingress``, ``wolffish_pre``
+     - The new ``desc_ready`` term, and the occupancy wired to ``pre_issue``
+     - 0
+
+``pre_report_read`` and ``pre_config`` do not change, because the rule reads the occupancy register that ``STATUS`` already returns. Each partition instance gains 14 flops, 56 over the four levels, and the top 4, all on ``clk_core``.
+
+The copy of *k* is needed because a report takes its limit at P6 and P7. Taken from the register that reads return, which a write loads one edge after its P0, the limit would also include a write issued up to four slots after the report. Loaded at the write's own P6, the copy reaches every later report and no earlier one, which the pipeline model checks (see Murphi models).
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances (synthesized)
+     - 2%
+     - Added cells, estimate
+     - Moved cells, estimate
+   * - ``pre_sketch``
+     - 24,564
+     - 491
+     - 130 to 160
+     - up to 300
+   * - ``wolffish_pre``
+     - 7,134
+     - 142
+     - 20 to 30
+     - up to 60
+
+The partition's added cells are the 14 flops, a second 17-bit adder and its compare against L in the P6 cycle, the decode of L and the read multiplexer. The top adds the phase counter, the compare with 96 and three gates. Moved cells are estimated at two per added cell for legalization. Instance counts after layout are larger (about 27,700 in the partition and 11,600 at the top), so 2% of the synthesized count is the tighter bound. None of these figures comes from a run yet.
+
+Timing
+~~~~~~
+
+The partition's worst path runs from ``p6_minimum`` and ``value_stage`` through the P7 adder and the raise compare to a row's ``history_value`` (+18.1 ps at sign-off, SS). A limit compared after that adder would add two or three gate levels, more than that margin. At four rows the P6 cycle holds no logic, since the second minimum level reduces a single partial, so the flag is formed there from ``p5_partial`` and ``value_stage[5]``. The P7 multiplexer then takes a registered select instead of the adder's carry-out, and the worst path does not get longer. At the top, the new ``desc_ready`` term starts at the occupancy register and the phase register, and the report gate should be registered one edge early together with the spacing count, so that ``report_issue`` keeps its depth into the op bus. The top's worst paths are port and partition pin paths (+8.1 ps at sign-off), and the issue stage's hops into the partitions keep at least 360 ps in flat timing. None of the new paths has been timed.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model covers both revisions and keeps the base by default. Built with ``+define+REVISION_1``, it applies the limit of each level and the register, and gives the slot phase, the occupancy count and the rule for the bench's report arbiter. ``make check-model-revision`` runs it against the cases of the specification. The testbench of revision 1 needs two new runs: the limit, with ``LIMIT`` of every level and its alias, writes of *k* one to seven slots before and after a report on one isolated row, counters above L and the doubled write during a sweep at *k* = 14 and 15, and the report slots, with descriptors offered in every cycle and reports held at counts of 95, 96 and 97, both resets with more than 96 reports in the FIFO, and the check that every result comes 15 cycles after acceptance. The base runs must pass unchanged on the base RTL. The revised netlists are then checked for equivalence with the revised RTL and signed off at both levels.
+
+Murphi models
+~~~~~~~~~~~~~
+
+The pipeline model lets any slot hold a descriptor, a report, a sweep step or a clear step, with reports at least four slots apart. The report slots only narrow which of those sequences occur and keep reports four slots apart, so the model's assumptions still hold for them. The update limit breaks one assumption. The model computes a report from P2 to its write register at issue, because nothing issued later can reach it, but the limit is a register that a later write can change while the report is on its way to P7. The model now has the limit as a register written in a slot, once a run between its two reports, at half the counter maximum like 32,767 at *k* = 15, and compares every report with the slot order. Its mutation ``LIMIT_LATE`` lets a write also govern the reports issued up to four slots before it, as a limit taken from the register itself would, and the model refuses it. The limit is at most half the maximum, so the model also confirms that the 32,767 exception does not arise with a limit written.
+
+The FIFO model's core side may issue the head report at any ``clk_core`` edge, which includes every pattern the rule allows. The rule adds no signal across the clock domains and only lowers ``desc_ready``, and the saturation lies inside the partitions, so the FIFO model's assumptions still hold and it needs no change.
