@@ -80,6 +80,24 @@ The model holds four levels of ``ROWS`` = 4 rows of 1,024 counters, the seeds (r
 
 The sweep is modelled as the specification states its effect (the interface specification, section Sweep): at the first step every counter is halved, and the remaining steps only count words. A report during a sweep whose counter lies in a word not yet swept writes at most 32,767, which is the specification's exception for U above 32,767. Register reads follow the register map, including the low and high rule of the statistics counters, and every read answers with the count of events in earlier slots.
 
+The model also holds revision 1 (the interface specification, section Revision 1). It is off by default, so the bench of the base is unchanged, and ``+define+REVISION_1`` or ``new(1)`` switches it on. The model then limits the update of each level to 2^k - 1, takes half of the doubled value for a word not yet swept, and answers ``LIMIT``. For the report slots it gives the bench's arbiter what the slot order needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Effect
+   * - ``walk_begin(slot)``, ``report_slot(slot)``
+     - Number the slots from the init walk's first step, and tell a report slot
+   * - ``fifo_accept(edge)``, ``fifo_issue(slot)``, ``fifo_flush()``
+     - Log a report by the last ``clk_core`` edge before its acceptance, log its issue slot, or forget both logs
+   * - ``occupancy(edge, late)``
+     - The count loaded at a ``clk_core`` edge, with the synchronizer early or one edge late
+   * - ``rule_governs(slot, late)``, ``desc_ready_open(slot, late)``, ``report_allowed(slot, last, late)``
+     - Whether the rule governs a slot, whether ``desc_ready`` may accept its descriptor, and whether a slot without a descriptor may take a report
+
+``make check-model-revision`` runs these methods and the limit through 40 cases taken from the specification, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench itself has no run of revision 1 yet.
+
 How the bench feeds the model
 -----------------------------
 
@@ -326,6 +344,7 @@ Known misses and weaknesses
 * The window between the start of a core flush and the write side's reaction is a few ``clk_rpt`` cycles wide. The ``flush`` run offers a report in every cycle of it at four ``clk_rpt`` phases, but it cannot make a synchronizer land late, so the races of the FIFO model are not reproduced (see Counterexamples of the Murphi models).
 * ``STAT_SWEEPS``, ``STAT_OVERRUNS`` and ``STAT_CONFIG`` never reach their high halves. Only ``STAT_LOOKUPS`` does, in ``config``.
 * The bench checks no scan path. Scan shift has its own simulation.
+* No run of the bench covers revision 1. Its limit and report slots are checked in the model alone.
 * ``ROWS`` is 4 in the model, as specified. A design with another number of rows fails every run that reads the ``ROWS`` or ``SEED`` registers.
 
 Results
