@@ -576,10 +576,10 @@ The base answers the same accesses as any reserved partition address: a write gi
      - Outcome
    * - A write of *k* issued between two reports to one counter, at any distance
      - The write governs the later report only. The earlier report uses the old *k*. The later report's minimum includes the earlier update, so if that update stands above the new limit, U = L and the counter keeps the earlier value.
-   * - A report whose counters already stand above L, because they were raised before *k* was written or lowered
+   * - A report whose counters already stand above L, because they were raised before *k* was lowered
      - No counter is lowered. A row above L keeps its value, since max(counter, U) is at least the counter. When the minimum m is above L, U = L and no counter of the key changes. Lookups see such a value until sweeps have halved it below L.
    * - A report during a sweep to a counter whose word has not been swept yet (section Sweep)
-     - The report writes max(counter, min(2U, 65535)) as in the base, and the doubled value is not limited to L. For *k* from 1 to 15, U is at most 32,767, so 2U fits in 16 bits, the counter reads U until its word is swept and holds U after that. The exception of 32,767 arises only with *k* = 0.
+     - The report writes max(counter, min(2U, 65535)) as in the base, and the doubled value is not limited to L. For *k* from 1 to 15, U is at most 32,767, so 2U fits in 16 bits. A counter that the report raises reads U until its word is swept and holds U after that. The exception of 32,767 arises only with *k* = 0.
    * - A write of *k* at one level
      - The other levels keep their own *k*, so one report can be limited at one level and not at another. The score takes each level's estimate as it stands.
    * - A write of *k*, then a read of ``LIMIT`` of that level
@@ -598,7 +598,7 @@ The core counts the reports in the FIFO at every ``clk_core`` edge. A report cou
 
 Slot *m* is governed by the rule when the count loaded at edge *m* - 3 is 96 or more. In a governed slot:
 
-1. If *m* is a report slot, ``desc_ready`` is low at edge *m* - 1, so no descriptor is accepted for slot *m*. It falls at edge *m* - 2 and rises again at edge *m* - 1 unless a walk, a reset or the rule keeps it low. The slot issues the FIFO head if the spacing of four slots allows, or else a sweep step if a sweep is under way or waiting, or else nothing.
+1. If *m* is a report slot, ``desc_ready`` falls at edge *m* - 2 and rises again at edge *m* - 1, unless a walk, a reset or the rule keeps it low. No transfer takes place at edge *m* - 1, so slot *m* holds no descriptor. The slot issues the FIFO head if the spacing of four slots allows, or else a sweep step if a sweep is under way or waiting, or else nothing.
 2. If *m* is not a report slot, no report is issued in it. Without a descriptor it takes a sweep step or stays idle.
 
 A slot that is not governed follows the base rules of section Issue and ordering. There is no hysteresis: the rule stops in the first slot whose count reads below 96 and starts again in the same way. Report slots are four slots apart, so with descriptors offered in every cycle and the count at 96 or more, reports take exactly one slot in four and descriptors the other three.
@@ -615,7 +615,7 @@ A slot that is not governed follows the base rules of section Issue and ordering
    * - 97 or more
      - Governed
 
-For example, with 97 reports counted and none arriving, report slot *m* issues one. The count at edge *m* + 1 is 96, so slot *m* + 4 is governed and issues another, and the count at edge *m* + 5 is 95, so slot *m* + 8 follows the base rules.
+For example, with 97 reports counted at edge *m* - 3 and none arriving, report slot *m* issues one. The count at edge *m* + 1 is 96, so slot *m* + 4 is governed and issues another, and the count at edge *m* + 5 is 95, so slot *m* + 8 follows the base rules.
 
 The cases where the rule meets another rule are these:
 
