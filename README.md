@@ -60,7 +60,7 @@ The RTL is frozen at commit `32074cb`, and both levels are built from it. An RTL
 
 Closed: the partition's sign-off (SIGNOFF PASS); the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels routed to GDS with no router violation, and DRC and LVS clean; the top's full sign-off on every check but `ir`; flat timing across the partition boundary at SS and FF; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists (16 in the partition, 72 at the top).
 
-Open: the `ir` check of the top, a fault of the command, as above. The margins are thin in three places: setup into the northeastern partition's chain inputs in flat timing (+1.7 ps), the top's setup at sign-off (+8.1 ps) and hold inside the partition at FF (+2.6 ps). The two functional changes and the hand-off views are not started.
+Open: the `ir` check of the top, a fault of the command, as above. The margins are thin in three places: setup into the northeastern partition's chain inputs in flat timing (+1.7 ps), the top's setup at sign-off (+8.1 ps) and hold inside the partition at FF (+2.6 ps). The two functional changes of revision 1 are specified, planned and in the reference model and the pipeline model, but their RTL, their testbench runs and the hand-off views are not started.
 
 ## Documents
 
