@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/top.mk
 include tests/checks.mk
 include flow/checks_flat.mk
+include flow/handoff.mk
 
 # Lint the whole design
 lint:

@@ -36,7 +36,11 @@ if {!$scan_free} {
 }
 
 # Neighbours on the chip
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves out the driver, because write_timing_model adds its
+# delay into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the port registers

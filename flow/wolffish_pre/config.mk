@@ -13,6 +13,7 @@ export PRE_SKETCH_LEF ?= $(PRE_REPO_DIR)/build/pre_sketch/results/asap7/pre_sket
 PRE_SKETCH_VIEWS ?= $(PRE_REPO_DIR)/build/pre_sketch/views
 export PRE_SKETCH_SLOW_LIB ?= $(PRE_SKETCH_VIEWS)/pre_sketch_slow.lib
 export PRE_SKETCH_FAST_LIB ?= $(PRE_SKETCH_VIEWS)/pre_sketch_fast.lib
+export PRE_SKETCH_TYPICAL_LIB ?= $(PRE_SKETCH_VIEWS)/pre_sketch_typical.lib
 
 # Synthesis
 # The partition is read from its Liberty view as a black box. Its own RTL stays
@@ -51,6 +52,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PRE_MEMORY_LIBS) $(PRE_SKETCH_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PRE_MEMORY_LIBS) $(PRE_SKETCH_FAST_LIB)
+# The typical corner serves only the hand-off view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PRE_MEMORY_LIBS) $(PRE_SKETCH_TYPICAL_LIB)
 
 # Scan
 export POST_SYNTH_TCL = $(PRE_COMMON_DIR)/scan_swap.tcl

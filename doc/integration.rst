@@ -1,0 +1,152 @@
+Integrating wolffish-PRE
+========================
+
+wolffish-PRE is delivered as the routed top level ``wolffish_pre``, which holds four instances of the hardened partition ``pre_sketch``. You place one engine per 400GbE pipeline, four in all. This guide gives what you need to place, clock, power and time the engine on the chip. The ports, formats and ordering rules are specified in the interface specification, and the plan derives the sizes and budgets used below.
+
+Views
+-----
+
+``make handoff`` collects the views of each revision and level from a routed build into ``build/handoff/REVISION/LEVEL/``. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The top's GDS has the partitions' and memories' layouts merged.
+   * - ``LEVEL.lef``
+     - Abstract with pins, obstructions and the supply straps
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - Timing models, each written in a session with only its own corner loaded
+   * - ``LEVEL.v``
+     - Final netlist
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Parasitics of the routed database
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+   * - ``LEVEL.odb``
+     - Routed OpenROAD database
+
+The kit has one extraction rule set, so the three SPEF files hold the same parasitics. The timing models are written without a driving cell on the inputs and without the 5% on-chip variation derate of the cells, because your own constraints add both. The memories keep the part of their derate that goes beyond the cells', since they have only a typical view. Timing through the memories and their power are estimates for that reason.
+
+The constraints read ``/opt/signoff/sdc.tcl`` for the procedure ``at_mean_arrival``, which counts a port budget from the mean clock arrival at the port registers. In a chip flow without that file, replace each call with the mean arrival that the top's clock report gives.
+
+Outline and pins
+----------------
+
+The engine is a rectangle of 332.100 by 221.400 um (3:2), routed on M1 to M7. Every pin is on M4, at a pitch of 0.144 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from south to north
+   * - West
+     - ``clk_core`` at the southwest corner, then ``rst_rpt_n``, ``clk_rpt``, ``rpt_valid``, ``rpt_ready``, ``rpt_data``, then ``rst_core_n``, ``desc_valid``, ``desc_ready``, ``desc_data``, then ``scan_mode``, ``scan_en``, ``scan_in``
+   * - East
+     - ``res_valid``, ``res_data``, then ``scan_out``
+
+Keep the report and descriptor senders west of the engine and the result receiver east of it. Both ready outputs leave straight from registers beside their valid inputs.
+
+Clock
+-----
+
+``clk_core`` enters at the southwest corner. The engine's own trunk brings it to the four partitions' clock pins and to the top's registers, and balances the top's registers against the partitions' internal trees. Your spine drives the pin and must match the insertion delay of the other engines to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay from ``clk_core`` to every register (ps)
+     - Skew (ps)
+     - Run
+   * - SS
+     - 471.9 to 530.3
+     - 58.3
+     - ``make wolffish_pre-clock``
+   * - FF
+     - 284.7 to 328.8
+     - 44.2
+     - ``make wolffish_pre-clock``
+
+The requirements allow at most 595 ps of insertion and 100 ps of skew across the hierarchy. No figure at TT has been run.
+
+``clk_rpt`` enters on the west edge beside the report pins and clocks only the report FIFO's write side and its synchronizers. It is asynchronous to ``clk_core``, and you need not balance it.
+
+Power
+-----
+
+The top's supply pins are M7 straps of 0.544 um across the whole die, one ``VDD`` and one ``VSS`` strap every 10.752 um. Connect your M8 grid to them along their length. The IR figures below assume the chip grid holds every M7 strap at the supply voltage. They leave out the vias from M7 to your grid, the bumps and the package.
+
+The requirements allow 3% of static drop per rail, which the plan shares equally between the partition and the top. The partition's drop is computed with its sources where the top's M7 straps cross its M6 supply pins, and the top's with the partitions as loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Partition
+     - Top's own
+     - Sum
+   * - VDD
+     - 1.25%
+     - 0.74%
+     - 1.99%
+   * - VSS
+     - 1.26%
+     - 0.92%
+     - 2.17%
+
+The memories' power is the requirements' estimate: 2.5 mW per 1R1W memory and 2.0 mW for the 256x64.
+
+Timing at the ports
+-------------------
+
+The budgets below are the time outside the engine, counted from the mean clock arrival at the port registers. Setup uncertainty is 30 ps on ``clk_core`` and 35 ps on ``clk_rpt``, and hold uncertainty is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the engine
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``clk_core``
+     - 400 ps
+   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - ``clk_rpt``
+     - 625 ps
+   * - ``res_valid``, ``res_data``
+     - ``clk_core``
+     - 450 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk_core``
+     - 400 ps in, 450 ps out
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - both, at 100 MHz
+     - 5 ns
+
+The scan ports have no function in the functional mode. Their budgets there are the project's own, the same as those of the functional ports beside them.
+
+Reset
+-----
+
+Each reset is asynchronous at the pin and is synchronized inside the engine. Its clock must run while it is low, and you must hold it low for at least four cycles of its own clock. After ``rst_core_n`` rises, the engine clears its counters and tenant table, and ``desc_ready`` rises within 300 ``clk_core`` cycles. After ``rst_rpt_n`` rises, ``rpt_ready`` rises within 24 ``clk_rpt`` cycles. The interface specification gives both sequences in full. No port accepts a transfer while the logic behind it is in reset.
+
+Modes and scan
+--------------
+
+The engine has two modes. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In the shift mode both clocks run at 100 MHz, ``scan_mode`` is 1, which holds both resets inactive and opens the clock gates, and ``scan_en`` selects shift.
+
+The design is full scan with 72 chains. Chains 16l to 16l + 15 belong to partition level l, chains 64 to 70 to the top's ``clk_core`` registers and chain 71 to its ``clk_rpt`` registers. The scan flops have only an inverting output, so a chain inverts between each pair of flops. ``build/wolffish_pre/scan_chains.txt`` and ``build/pre_sketch/scan_chains.txt`` list every chain position with its flop and whether the bit arrives inverted.
+
+Revisions
+---------
+
+The base is the frozen RTL. The revision adds the two functional changes after the freeze, and is built from the base's routed databases with the same outline, pins, memories, grid and clock tree. The interface specification states both changes.
+
+Estimates and open items
+------------------------
+
+- Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
+- The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
