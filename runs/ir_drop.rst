@@ -137,3 +137,44 @@ The partition's run with the feeds of ``signoff/pre_sketch.sources.toml`` (225 a
    ir_sum: pass
 
 Sign-off's own ``ir`` check of the top still reads 3.17% and 2.67% at the partitions' centre points, and stays open in ``signoff/pending`` as a fault of the command. The figures above are at the typical corner and rest on the memories' estimated power.
+
+The top's load of a partition, from sign-off's files
+----------------------------------------------------
+
+The end-to-end run of commit ``04ab5c9`` (``make signoff`` from a clean clone, ``runs/signoff_end_to_end.rst``) gave the same top figures, 3.17% on VDD and 2.66% on VSS. Its ``ir/VDD.voltage.csv`` and ``ir/VDD.current.csv`` show how the command loads a partition. Each partition instance gets one voltage row at its centre, named after the instance, and 14 rows named after it with a number, which lie on the top's own M1 rails in the channel south of it::
+
+   Instance,Terminal,Layer,X location,Y location,Voltage
+   u_sketch_l3,VDD,M1,251.7540,179.9070,0.677785
+   u_sketch_l1,VDD,M1,251.7540,87.0270,0.677785
+   u_sketch_l2,VDD,M1,80.3340,179.9070,0.679975
+   u_sketch_l0,VDD,M1,80.3340,87.0270,0.679975
+   u_sketch_l3_131,VDD,M1,191.8350,137.7000,0.699830
+
+The command's power list gives each partition 71.61 mW, which is 102.3 mA at 0.7 V. The centre node of ``u_sketch_l3`` draws exactly a fifteenth of it, 6.82 mA, and the whole of that enters at one point of one M6 pin strap, from the two nearest M6-M7 vias::
+
+   Node0 Layer,Node0 X,Node0 Y,Node1 Layer,Node1 X,Node1 Y,Current
+   M6,244.4600,179.9070,M6,251.7540,179.9070,2.241e-03
+   M6,251.7540,179.9070,M6,255.2120,179.9070,4.579e-03
+   M6,244.4600,179.9070,M7,244.4600,179.7810,2.196e-03
+   M6,255.2120,179.9070,M7,255.2120,179.7810,4.488e-03
+
+The 3.17% (22.2 mV) is the drop of 4.58 mA along 3.458 um of one 0.288 um M6 strap, and of 2.24 mA along 7.294 um on the other side. ``u_sketch_l1`` has the same node and figures. On VSS the worst is the centre of ``u_sketch_l2``, 18.66 mV (2.66%), with 5.145 mA along 2.530 um and 1.675 mA along 8.222 um of its M6 strap::
+
+   u_sketch_l2,VSS,M1,80.3340,179.5230,0.018659
+   M6,77.8040,179.5230,M6,80.3340,179.5230,5.145e-03
+   M6,80.3340,179.5230,M6,88.5560,179.5230,1.675e-03
+
+The other 14 nodes of each partition sit on the top's rails outside it and drop less than 0.2 mV. The partition itself draws its current from its 225 M6-M7 crossings per rail through its own grid, which its own run models: 0.455 mA per crossing on average, against 6.82 mA at one point in the top's run. The record therefore shows a load that no placement of the partition's cells can give, and the two ``ir`` rows stay as faults of the command. The top's grid is not the cause: its own cells and memories drop 0.738% (VDD) and 0.918% (VSS) in the same run. The earlier wording of the pending rows, which said that the whole current was drawn at one node, was wrong in its figure, and the rows now give the fifteenth.
+
+``make check-ir-sum`` in the same run::
+
+   ir_sum: VDD pre_sketch 1.251 % + wolffish_pre 0.738 % = 1.989 % (at most 3.0 %)
+   ir_sum: VSS pre_sketch 1.256 % + wolffish_pre 0.918 % = 2.173 % (at most 3.0 %)
+   ir_sum: pass
+
+The sum leaves out the following:
+
+- The M6-M7 vias at the crossings. The partition's run starts at the M6 side of each crossing, and the top's run carries only the top's own cells through them, so the partition's current through those vias is counted at neither level.
+- Bump and package resistance, and the chip grid above M7. The top is held at the supply voltage over the whole length of its M7 straps.
+- Current density. The kit's technology LEF gives no DC current limit, so no layer or via is judged against one.
+- Every corner but the typical one of sign-off's workload, and the memories' real power, for which the specification's estimates stand.
