@@ -166,3 +166,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - 0
      - 0
      - 54,696
+   * - ``make signoff`` of commit ``04ab5c9`` from a clean clone, both levels (``signoff_end_to_end.rst``)
+     - 6_final, full sign-off and own checks
+     - +18.1 (partition), +8.1 (top), flat +1.7
+     - 0
+     - +2.6 (partition, FF), +11.2 (top)
+     - 0
+     - 0
+     - 54,696

@@ -8,7 +8,7 @@ The engine is **not signed off**. Both levels are routed to GDS from the frozen 
 
 ## Targets
 
-Each figure comes from the full `signoff run` of its level on the routed database named in `runs/`, recorded in `runs/signoff.csv`, unless the row names another run. `make signoff` rebuilt the partition from a clean checkout, with the same figures as the third build of `runs/pre_sketch_rtl_check.rst`. The top's database is the layout with buffers at the foot of the vertical channel, the last one in `runs/wolffish_pre_rebuild.rst`, which was placed again from the clean rebuild's global placement. Timing through the memories rests on their typical view with 10% derate and is an estimate, and so is their power.
+Every figure comes from one `make signoff` of commit `04ab5c9` from a clean clone, run to its end in 2 h 09 min (`runs/signoff_end_to_end.rst`): the full `signoff run` of each level, recorded in `runs/signoff.csv`, and the project's own checks named in the last column. Timing through the memories rests on their typical view with 10% derate and is an estimate, and so is their power.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -42,7 +42,8 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 |---|---|
 | `.ci/run` | The test command. It installs missing packages and runs `make ci`. |
 | `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation, and the reference model's check of revision 1, each check with its bad input. About 16 minutes. |
-| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff run` of each, and the project's own checks. It runs outside CI. Its one run from a clean checkout took 1 h 40 min and failed on two faults since fixed (`runs/wolffish_pre_rebuild.rst`). |
+| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff run` of each, and the project's own checks. It runs outside CI. Its run of commit `04ab5c9` from a clean clone took 2 h 09 min and passed every step but the top's `ir` (`runs/signoff_end_to_end.rst`). |
+| `make handoff` | The hand-off views of both levels from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the database, in `build/handoff/` (`doc/integration.rst`) |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before |
@@ -67,5 +68,6 @@ Open: the `ir` check of the top, a fault of the command, as above. The margins a
 - `doc/interface.rst`, the specification of the ports, formats, registers, ordering and resets
 - `doc/plan.rst`, the pipeline, floorplan, clocking, budgets, sizes and the RTL freeze
 - `doc/design_review.rst`, the review of the plan and the fix of each case
+- `doc/integration.rst`, the notes for the chip team that places the engine
 - `doc/verification.rst`, the testbench, the reference model, their runs and coverage
 - `runs/runs.rst`, the table of runs, and a record of each run that decided something
