@@ -138,7 +138,7 @@ Modes and scan
 
 The engine has two modes. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In the shift mode both clocks run at 100 MHz, ``scan_mode`` is 1, which holds both resets inactive and opens the clock gates, and ``scan_en`` selects shift.
 
-The design is full scan with 72 chains. Chains 16l to 16l + 15 belong to partition level l, chains 64 to 70 to the top's ``clk_core`` registers and chain 71 to its ``clk_rpt`` registers. The scan flops have only an inverting output, so a chain inverts between each pair of flops. ``build/wolffish_pre/scan_chains.txt`` and ``build/pre_sketch/scan_chains.txt`` list every chain position with its flop and whether the bit arrives inverted.
+The design is full scan with 72 chains and 18,874 scan flops. Chains 16l to 16l + 15 belong to partition level l and hold 264 or 265 flops each, chains 64 to 70 belong to the top's ``clk_core`` registers and chain 71 to its ``clk_rpt`` registers, with 45 to 268 flops. The longest chain has 268 flops, so a full load takes 268 shift cycles at 100 MHz. These counts come from the chain records of the end-to-end run of commit ``04ab5c9``. The scan flops have only an inverting output, so a chain inverts between each pair of flops. ``build/wolffish_pre/scan_chains.txt`` and ``build/pre_sketch/scan_chains.txt`` list every chain position with its flop and whether the bit arrives inverted.
 
 Revisions
 ---------
