@@ -591,6 +591,57 @@
     config_read(ADDR_STAT_SWEEPS);
   endtask
 
+  // Level 3 keeps too few key bits to place every row, so only the tested row's counter is chosen
+  // The key's other rows must lie in swept words, where a report of 40,000
+  // stays 40,000, so the tested row holds the minimum on the unswept side.
+  function bit [63:0] key_swept_beside(int row, int word, int lane);
+    bit [9:0] target [ROWS];
+    bit [63:0] chosen;
+    bit clean;
+    foreach (target[number]) target[number] = 10'(8 * word + lane);
+
+    // Keep each candidate inside the loop, as in key_in_row
+    clean = 0;
+    for (int attempt = 0; attempt < 200 && !clean; attempt++) begin
+      bit [63:0] candidate;
+      candidate = place_key(target, 3, ROWS'(1) << row);
+      clean = !touches_reserved(1'b1, candidate);
+      for (int other = 0; other < ROWS; other++) begin
+        if (live.counter[3][other][live.index(3, other, 1'b1, candidate)] != 0) clean = 0;
+        if (other != row && live.index(3, other, 1'b1, candidate) >= 10'(8 * live.sweep_word)) clean = 0;
+      end
+      chosen = candidate;
+    end
+    if (!clean) fail($sformatf("bench: no key on counter %0d of row %0d, level 3, has its other rows swept", 8 * word + lane, row));
+    for (int other = 0; other < ROWS; other++) reserve(3, other, live.index(3, other, 1'b1, chosen));
+    return chosen;
+  endfunction
+
+  // Reports above 32,767 on both sides of the sweep, with each row of level 3 tested in turn
+  // Bit 8 of an index moves a counter 32 words, so words 95 and 96 meet
+  // a wrong index bit 8 on the other side of the sweep.
+  task sweep_limit_level3();
+    bit [63:0] keys [ROWS][2];
+    phase("level 3: reports above 32,767 to the last swept and the first unswept word, each row in turn");
+    clear_sketch();
+    start_sweep();
+    advance_sweep_to(96);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) keys[row][side] = key_swept_beside(row, 95 + side, row + 4 * side);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) report_now(keys[row][side], 16'd40000);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) probe(1, keys[row][side], 4'b1000);
+
+    // Check again once the sweep has passed, where the unswept side's row is alone at 32,767
+    while (live.sweep_active) idle(SLOT_SWEEP);
+    for (int row = 0; row < ROWS; row++) begin
+      expect_alone(1, keys[row][1], 3, row);
+      for (int side = 0; side < 2; side++) probe(1, keys[row][side], 4'b1000);
+    end
+    config_read(ADDR_STAT_SWEEPS);
+  endtask
+
   task run_collide();
     bit [63:0] key;
     bit [63:0] other;
@@ -888,6 +939,7 @@
     end
 
     for (level = 0; level < 3; level++) sweep_batch(level);
+    sweep_limit_level3();
     config_read(ADDR_STAT_REPORTS);
     config_read(ADDR_STAT_LOOKUPS);
   endtask
