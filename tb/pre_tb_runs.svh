@@ -1275,6 +1275,7 @@
     #(rpt_period * 0.3);
     bus.rst_rpt_n = 0;
     rpt_reset_active = 1;
+    rpt_rise_by = -1;
     rpt_low_from = rpt_edges + 4;
     rpt_low_until = -1;
     rpt_low_reason = "after rst_rpt_n fell";
@@ -1283,7 +1284,6 @@
     if (bus.rpt_ready !== 1'b0) fail("rpt_ready is high during the report reset");
     report_stream = 0;
     skip_dropped(LATE);
-    rpt_dropped = report_log.size() - arbiter_head[LATE];
     drop_unissued(arbiter_head[LATE]);
     kept_from = report_log.size();
     if (refill) report_queue.push_back(make_report(0, 64'h0A424242_00000000 + (64'(report_log.size()) << 32), 16'd91));
@@ -1298,7 +1298,10 @@
     rpt_reset_active = 0;
   endtask
 
-  task report_reset_case(string name, bit streaming);
+  // A second pulse starts the given number of clk_rpt cycles after the first ends
+  bit rpt_pulses_done = 0;
+
+  task report_reset_case(string name, bit streaming, int second_gap = -1);
     int log_start;
     int first;
     int guard;
@@ -1306,11 +1309,22 @@
     ready_required = 1;
     log_start = report_log.size();
     rpt_release_edges = -1;
+    rpt_pulses_done = 0;
+    rpt_dropped = 0;
+    foreach (report_log[number]) rpt_dropped -= report_log[number].dropped;
     fork
-      rpt_reset_pulse(6, !streaming);
+      begin
+        rpt_reset_pulse(6, !streaming && second_gap < 0);
+        if (second_gap >= 0) begin
+          repeat (second_gap) @(posedge bus.clk_rpt);
+          phase($sformatf("%s: rst_rpt_n falls again", name));
+          rpt_reset_pulse(4, 1);
+        end
+        rpt_pulses_done = 1;
+      end
     join_none
     guard = 0;
-    while (rpt_release_edges < 0 || !reports_all_in() || report_log.size() == log_start) begin
+    while (!rpt_pulses_done || !reports_all_in() || report_log.size() == kept_from) begin
       random_lookup(2, 8);
       guard++;
       if (guard > 200) begin
@@ -1319,6 +1333,7 @@
       end
     end
     first = first_kept();
+    foreach (report_log[number]) rpt_dropped += report_log[number].dropped;
     phase($sformatf("%s: rpt_ready rose %0d report cycles after release, %0d reports dropped, the report offered then was accepted",
                     name, rpt_rise_edges - rpt_release_edges, rpt_dropped));
     random_lookup(2, 8);
@@ -1361,6 +1376,16 @@
     while (report_log.size() < start + 60) random_lookup(2, 8);
     config_read(ADDR_STATUS);
     report_reset_case("partly full FIFO, reports flowing", 1);
+
+    // Let the second reset meet the write side in each step of the first flush
+    for (int gap = 1; gap <= 7; gap += 2) begin
+      phase($sformatf("filling 30 reports behind lookups, for two resets %0d report cycles apart", gap));
+      ready_required = 1;
+      report_stream = 1;
+      start = report_log.size();
+      while (report_log.size() < start + 30) random_lookup(2, 8);
+      report_reset_case($sformatf("partly full FIFO, reset pulsed twice %0d report cycles apart", gap), 1, gap);
+    end
 
     phase("moving both pointers to 127, then filling the FIFO");
     move_pointers(126);
