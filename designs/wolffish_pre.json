@@ -63,7 +63,7 @@
       "+test=config",
       "+test=clear",
       "+test=rst_core",
-      "+test=rst_rpt",
+      "+test=rst_rpt +verilator+rand+reset+2 +verilator+seed+33",
       "+test=random +seed=1",
       "+test=flush +seed=1",
       "+test=flush +seed=3",
