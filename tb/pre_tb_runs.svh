@@ -617,9 +617,9 @@
     return chosen;
   endfunction
 
-  // Reports above 32,767 on both sides of the sweep, with each row of level 3 tested in turn
-  // Bit 8 of an index moves a counter 32 words, so words 95 and 96 meet
-  // a wrong index bit 8 on the other side of the sweep.
+  // Report above 32,767 on both sides of the sweep, each row of level 3 in turn
+  // Words 95 and 96 sit on either side of the stopped sweep, and a wrong
+  // index bit 8 moves either of them 32 words, to the other side.
   task sweep_limit_level3();
     bit [63:0] keys [ROWS][2];
     phase("level 3: reports above 32,767 to the last swept and the first unswept word, each row in turn");
