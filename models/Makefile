@@ -24,24 +24,25 @@ FIFO_FIXES := \
 	WAIT_ACK_LOW \
 	ACK_FOLLOWS_IN_RESET
 
-# Settings of one run: name, source, constant, checked value, run value, threads, expected verdict
+# Settings of one run: name, source, changed constants, threads, expected verdict
+# Each changed constant is written as constant/checked value/run value.
 define settings
 RUNS += $(1)
 $(BUILD)/$(1).result: $(2) Makefile
 $(BUILD)/$(1).result: SOURCE := $(2)
-$(BUILD)/$(1).result: CONSTANT := $(3)
-$(BUILD)/$(1).result: FROM := $(4)
-$(BUILD)/$(1).result: TO := $(5)
-$(BUILD)/$(1).result: RUN_THREADS := $(6)
-$(BUILD)/$(1).result: EXPECT := $(7)
+$(BUILD)/$(1).result: CHANGES := $(3)
+$(BUILD)/$(1).result: RUN_THREADS := $(4)
+$(BUILD)/$(1).result: EXPECT := $(5)
 endef
 
-field = $(word $(2),$(subst /, ,$(1)))
+POWER_UP := POWER_UP/false/true
 
-$(eval $(call settings,pipeline,pipeline.m,,,,$(THREADS),pass))
-$(eval $(call settings,fifo,fifo.m,,,,$(THREADS),pass))
-$(foreach m,$(PIPELINE_MUTANTS),$(eval $(call settings,pipeline_$(call field,$(m),1),pipeline.m,$(call field,$(m),1),$(call field,$(m),2),$(call field,$(m),3),1,fail)))
-$(foreach f,$(FIFO_FIXES),$(eval $(call settings,fifo_without_$(f),fifo.m,$(f),true,false,$(THREADS),fail)))
+$(eval $(call settings,pipeline,pipeline.m,,$(THREADS),pass))
+$(eval $(call settings,fifo,fifo.m,,$(THREADS),pass))
+$(eval $(call settings,fifo_power_up,fifo.m,$(POWER_UP),$(THREADS),pass))
+$(foreach m,$(PIPELINE_MUTANTS),$(eval $(call settings,pipeline_$(firstword $(subst /, ,$(m))),pipeline.m,$(m),1,fail)))
+$(foreach f,$(FIFO_FIXES),$(eval $(call settings,fifo_without_$(f),fifo.m,$(f)/true/false,$(THREADS),fail)))
+$(eval $(call settings,fifo_power_up_without_WAIT_ACK_LOW_IN_RUN,fifo.m,$(POWER_UP) WAIT_ACK_LOW_IN_RUN/true/false,$(THREADS),pass))
 
 # Runs share the thread count given above
 .NOTPARALLEL:
@@ -58,12 +59,12 @@ $(BUILD):
 # Check one model and summarize rumur's own figures
 $(BUILD)/%.result: | $(BUILD)
 	@echo "model: $* running"
-	@if [ -n "$(CONSTANT)" ]; then \
-		sed 's/^  $(CONSTANT) : $(FROM);/  $(CONSTANT) : $(TO);/' $(SOURCE) > $(BUILD)/$*.m; \
-		if cmp -s $(SOURCE) $(BUILD)/$*.m; then echo "model: $(CONSTANT) not found in $(SOURCE)"; exit 1; fi; \
-	else \
-		cp $(SOURCE) $(BUILD)/$*.m; \
-	fi
+	@cp $(SOURCE) $(BUILD)/$*.m
+	@for change in $(CHANGES); do \
+		set -- $$(echo $$change | tr / ' '); \
+		if ! grep -q "^  $$1 : $$2;" $(BUILD)/$*.m; then echo "model: $$1 : $$2 not found in $(SOURCE)"; exit 1; fi; \
+		sed -i "s/^  $$1 : $$2;/  $$1 : $$3;/" $(BUILD)/$*.m; \
+	done
 	@$(RUMUR) --quiet --threads $(RUN_THREADS) --pack-state off --output $(BUILD)/$*.c $(BUILD)/$*.m
 	@$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
 	@status=0; timeout $(LIMIT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || status=$$?; \
@@ -94,7 +95,10 @@ results.txt: $(RUNS:%=$(BUILD)/%.result)
 		echo; \
 		echo "Written by make model with $$($(RUMUR) --version), $(CC) $(CFLAGS) and a limit of $(LIMIT) s a run."; \
 		echo "Every run uses $(THREADS) threads, except the pipeline mutations, which use one so that their"; \
-		echo "counterexamples are shortest ones. A mutation must fail. Times are rumur's own."; \
+		echo "counterexamples are shortest ones. A mutation must fail, except the power-up run without the"; \
+		echo "wait in RUN, which passes because no checked property needs that wait (see Murphi model"; \
+		echo "findings, Report FIFO). Times are rumur's own. A cover that a start cannot reach is written to"; \
+		echo "hold in every state of that start."; \
 		echo; \
 		echo "What the models leave out:"; \
 		for source in pipeline.m fifo.m; do \

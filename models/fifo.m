@@ -2,6 +2,8 @@
 -- Cut to finish in five minutes: one start (two reports held, read pointer at 3), at most two
 -- more reports and two reset assertions a run, and the drain check runs the clocks in turn
 -- without metastability. A reset synchronizer never skips, since that equals a later pin change.
+-- The power-up start varies only the write side's state and the request, acknowledge and core
+-- flush flops with their synchronizers, and allows one more reset only after rpt_ready has risen.
 
 const
   ENTRIES : 4;
@@ -16,6 +18,12 @@ const
   START : 3;
   HELD : 2;
 
+  -- Start from power-up values of the flush handshake, with both resets held
+  POWER_UP : false;
+  -- Edges of its own clock for which each pin stays low after the power-up start, which with the two
+  -- edges that set the synchronizers gives the specification's four cycles
+  POWER_UP_HOLD : 2;
+
   -- Fixes to the proposed protocol, each one found by this model
   CLEAR_WPTR_WITH_ACK : true;
   READY_FROM_NEXT : true;
@@ -24,13 +32,14 @@ const
   REFLUSH_IN_FLUSH_DONE : true;
   WAIT_ACK_LOW : true;
   ACK_FOLLOWS_IN_RESET : true;
+  WAIT_ACK_LOW_IN_RUN : true;
 
 type
   Pointer : 0..2 * ENTRIES - 1;
   Slot : 0..ENTRIES - 1;
   Bit : 0..2;
   Bits : array[Bit] of boolean;
-  WriteState : enum { RUN, FLUSH_REQ, FLUSH_DONE };
+  WriteState : enum { RUN, FLUSH_REQ, FLUSH_DONE, FLUSH_WAIT };
   Entry : enum { EMPTY, FRESH, OLD };
 
   -- Two-flop synchronizer. Its first flop may keep the old value for one extra edge when the
@@ -81,6 +90,11 @@ var
   first_cycle_accept : boolean;
   quiet : boolean;
   quiet_edges : 0..QUIET_LIMIT;
+  settled : boolean;
+  request_checked : boolean;
+  request_seen : boolean;
+  rpt_held : 0..POWER_UP_HOLD;
+  core_held : 0..POWER_UP_HOLD;
   resets_left : 0..RESET_BUDGET;
   reports_left : 0..REPORT_BUDGET;
   core_run : 0..MAX_CORE_RUN;
@@ -236,37 +250,43 @@ begin
     reports_left := reports_left - 1;
   endif;
 
-  -- Run the flush handshake
+  -- Run the flush handshake as the RTL's state machine does
   if reset_int then
     pending_rpt := false;
   endif;
   request := reset_int | (state = RUN & cflush_in.second)
              | (REFLUSH_IN_FLUSH_DONE & state = FLUSH_DONE & cflush_in.second);
-  if request then
-    if state = FLUSH_DONE & WAIT_ACK_LOW & ack_in.second then
-      next_wreq := false;
-    else
-      if state != FLUSH_REQ & !CLEAR_WPTR_WITH_ACK then
+  switch state
+  case RUN, FLUSH_DONE:
+    if request then
+      if ack_in.second & (state = RUN & WAIT_ACK_LOW_IN_RUN | state = FLUSH_DONE & WAIT_ACK_LOW) then
+        next_state := FLUSH_WAIT;
+      else
+        next_state := FLUSH_REQ;
+      endif;
+    elsif state = FLUSH_DONE & !ack_in.second & !quiesce_in.second then
+      next_state := RUN;
+    endif;
+  case FLUSH_WAIT:
+    if !ack_in.second then
+      next_state := FLUSH_REQ;
+    endif;
+  case FLUSH_REQ:
+    if ack_in.second & !reset_int then
+      assert request_checked -> request_seen "flush ended before the core saw its request";
+      next_state := FLUSH_DONE;
+      if CLEAR_WPTR_WITH_ACK then
         next_wptr := 0;
       endif;
-      next_state := FLUSH_REQ;
-      next_wreq := true;
     endif;
-  else
-    switch state
-    case FLUSH_REQ:
-      if ack_in.second then
-        next_state := FLUSH_DONE;
-        if CLEAR_WPTR_WITH_ACK then
-          next_wptr := 0;
-        endif;
-        next_wreq := false;
-      endif;
-    case FLUSH_DONE:
-      if !ack_in.second & !quiesce_in.second then
-        next_state := RUN;
-      endif;
-    endswitch;
+  endswitch;
+  if next_state = FLUSH_REQ & state != FLUSH_REQ & !CLEAR_WPTR_WITH_ACK then
+    next_wptr := 0;
+  endif;
+  next_wreq := next_state = FLUSH_REQ;
+  if next_wreq & !wreq then
+    request_checked := settled;
+    request_seen := false;
   endif;
 
   full := Distance(next_wptr, read_pointer) = ENTRIES;
@@ -282,6 +302,7 @@ begin
     if !rpt_ready & excused & !rpt_reset_pin & !core_reset_pin & !pending_rpt & !pending_core then
       excused := false;
       ready_rose := true;
+      settled := true;
     endif;
     rpt_ready := true;
   else
@@ -296,6 +317,9 @@ begin
   wreq := next_wreq;
 
   -- Shift the reset delay and synchronizers
+  if rpt_reset_pin & rpt_held < POWER_UP_HOLD then
+    rpt_held := rpt_held + 1;
+  endif;
   for i := RPT_DELAY to 2 by -1 do
     rpt_delay[i] := rpt_delay[i - 1];
   end;
@@ -343,6 +367,9 @@ begin
     desc_ready := !(core_reset_sync.second | reset_int);
   endif;
 
+  if wreq_in.second & wreq then
+    request_seen := true;
+  endif;
   if reset_int then
     if ACK_FOLLOWS_IN_RESET then
       next_ack := wreq_in.second;
@@ -362,8 +389,9 @@ begin
       next_cflush := false;
     elsif !ack & !cflush & write_pointer != rptr & take then
       -- Issue the report at the head
+      -- Before the first flush after power-up the core may issue any entry, as the RTL can.
       slot := rptr % ENTRIES;
-      assert entry[slot] != EMPTY "entry read that was not written since the flush";
+      assert settled -> entry[slot] != EMPTY "entry read that was not written since the flush";
       if entry[slot] = FRESH then
         fresh_delivered := true;
       else
@@ -387,6 +415,9 @@ begin
   core_quiesce := next_quiesce;
 
   -- Shift the reset delay and synchronizers
+  if core_reset_pin & core_held < POWER_UP_HOLD then
+    core_held := core_held + 1;
+  endif;
   for i := CORE_DELAY to 2 by -1 do
     core_delay[i] := core_delay[i - 1];
   end;
@@ -399,7 +430,13 @@ begin
 end;
 
 -- Start with two reports held, so that the FIFO can fill and drains to both pointers at 5
-startstate "two reports held"
+-- With POWER_UP, start instead with both resets held and their synchronizers set, equal pointers, and
+-- every value of the write side's state and of the request, acknowledge and core flush flops with
+-- their synchronizers. The delay lines are clear, so both logic resets arrive a few edges later, and
+-- every entry may be read before then, as garbage that the flush drops.
+ruleset s : WriteState; wr : boolean; w1 : boolean; w2 : boolean; a : boolean; a1 : boolean; a2 : boolean;
+        f : boolean; f1 : boolean; f2 : boolean do
+startstate "two reports held, or power-up"
 begin
   rpt_reset_pin := false;
   core_reset_pin := false;
@@ -431,8 +468,8 @@ begin
   cflush := false;
   Settle(wreq_in, false);
 
-  for s : Slot do
-    entry[s] := EMPTY;
+  for e : Slot do
+    entry[e] := EMPTY;
   end;
   for i := 0 to ENTRIES - 1 do
     if i < HELD then
@@ -447,10 +484,49 @@ begin
   first_cycle_accept := false;
   quiet := false;
   quiet_edges := 0;
+  settled := true;
+  request_checked := false;
+  request_seen := true;
+  rpt_held := POWER_UP_HOLD;
+  core_held := POWER_UP_HOLD;
   resets_left := RESET_BUDGET;
   reports_left := REPORT_BUDGET;
   core_run := 0;
   rpt_run := 0;
+
+  if POWER_UP then
+    rpt_reset_pin := true;
+    core_reset_pin := true;
+    Settle(rpt_reset_sync, true);
+    Settle(core_reset_sync, true);
+    desc_ready := false;
+    rpt_ready := false;
+    state := s;
+    wreq := wr;
+    wptr := START;
+    for b : Bit do
+      Settle(wptr_in[b], GrayBit(wptr, b));
+    end;
+    wreq_in.first := w1;
+    wreq_in.second := w2;
+    ack := a;
+    ack_in.first := a1;
+    ack_in.second := a2;
+    cflush := f;
+    cflush_in.first := f1;
+    cflush_in.second := f2;
+    for e : Slot do
+      entry[e] := OLD;
+    end;
+    excused := true;
+    pending_rpt := true;
+    pending_core := true;
+    settled := false;
+    rpt_held := 0;
+    core_held := 0;
+    resets_left := 1;
+  endif;
+end;
 end;
 
 ruleset r0 : boolean; r1 : boolean; r2 : boolean; sa : boolean; sq : boolean; sc : boolean;
@@ -504,7 +580,7 @@ end;
 
 -- Assert and release each reset, held until its first synchronizer flop has taken it
 rule "assert rst_rpt_n"
-  !rpt_reset_pin & !quiet & resets_left > 0
+  settled & !rpt_reset_pin & !quiet & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
@@ -520,7 +596,7 @@ begin
 end;
 
 rule "release rst_rpt_n"
-  rpt_reset_pin & rpt_reset_sync.second
+  rpt_reset_pin & rpt_reset_sync.second & rpt_held = POWER_UP_HOLD
 ==>
 begin
   rpt_reset_pin := false;
@@ -528,7 +604,7 @@ begin
 end;
 
 rule "assert rst_core_n"
-  !core_reset_pin & !quiet & resets_left > 0
+  settled & !core_reset_pin & !quiet & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
@@ -544,7 +620,7 @@ begin
 end;
 
 rule "release rst_core_n"
-  core_reset_pin & core_reset_sync.second
+  core_reset_pin & core_reset_sync.second & core_held = POWER_UP_HOLD
 ==>
 begin
   core_reset_pin := false;
@@ -560,8 +636,11 @@ begin
 end;
 
 -- Flag messages that a state does not expect
+-- After power-up they are judged only from the first rise of rpt_ready after the resets, since
+-- the flops hold any value until then. An acknowledge that power-up values started can still
+-- reach RUN after that rise, so that start relies on the check of each request instead.
 rule "ack seen in RUN"
-  state = RUN & ack_in.second
+  !POWER_UP & state = RUN & ack_in.second
 ==>
 begin
   error "ack seen in RUN";
@@ -575,14 +654,14 @@ begin
 end;
 
 rule "read pointer outside the FIFO window"
-  state = RUN & !quiesce_in.second & Distance(wptr, Decode(rptr_in)) > ENTRIES
+  settled & state = RUN & !quiesce_in.second & Distance(wptr, Decode(rptr_in)) > ENTRIES
 ==>
 begin
   error "read pointer outside the FIFO window";
 end;
 
 rule "write pointer outside the FIFO window"
-  !core_delay[CORE_DELAY] & !wreq_in.second & !ack & !cflush & Distance(Decode(wptr_in), rptr) > ENTRIES
+  settled & !core_delay[CORE_DELAY] & !wreq_in.second & !ack & !cflush & Distance(Decode(wptr_in), rptr) > ENTRIES
 ==>
 begin
   error "write pointer outside the FIFO window";
@@ -598,8 +677,15 @@ invariant "desc_ready low during the core reset"
 cover "report accepted in the first cycle after rpt_ready rises after a reset"
   first_cycle_accept;
 
+-- A cover that one start cannot reach holds for every state of that start
 cover "FIFO full"
-  state = RUN & Distance(wptr, Decode(rptr_in)) = ENTRIES;
+  POWER_UP | state = RUN & Distance(wptr, Decode(rptr_in)) = ENTRIES;
 
 cover "empty with both pointers at 5"
-  wptr = 5 & rptr = 5 & state = RUN;
+  POWER_UP | wptr = 5 & rptr = 5 & state = RUN;
+
+cover "flush requested in FLUSH_DONE while the acknowledge is high"
+  state = FLUSH_DONE & ack_in.second & (rpt_delay[RPT_DELAY] | REFLUSH_IN_FLUSH_DONE & cflush_in.second);
+
+cover "flush requested in RUN while the acknowledge is high"
+  !POWER_UP | state = RUN & ack_in.second & (rpt_delay[RPT_DELAY] | cflush_in.second);
