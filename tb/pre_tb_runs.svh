@@ -591,6 +591,57 @@
     config_read(ADDR_STAT_SWEEPS);
   endtask
 
+  // Level 3 keeps too few key bits to place every row, so only the tested row's counter is chosen
+  // The key's other rows must lie in swept words, where a report of 40,000
+  // stays 40,000, so the tested row holds the minimum on the unswept side.
+  function bit [63:0] key_swept_beside(int row, int word, int lane);
+    bit [9:0] target [ROWS];
+    bit [63:0] chosen;
+    bit clean;
+    foreach (target[number]) target[number] = 10'(8 * word + lane);
+
+    // Keep each candidate inside the loop, as in key_in_row
+    clean = 0;
+    for (int attempt = 0; attempt < 200 && !clean; attempt++) begin
+      bit [63:0] candidate;
+      candidate = place_key(target, 3, ROWS'(1) << row);
+      clean = !touches_reserved(1'b1, candidate);
+      for (int other = 0; other < ROWS; other++) begin
+        if (live.counter[3][other][live.index(3, other, 1'b1, candidate)] != 0) clean = 0;
+        if (other != row && live.index(3, other, 1'b1, candidate) >= 10'(8 * live.sweep_word)) clean = 0;
+      end
+      chosen = candidate;
+    end
+    if (!clean) fail($sformatf("bench: no key on counter %0d of row %0d, level 3, has its other rows swept", 8 * word + lane, row));
+    for (int other = 0; other < ROWS; other++) reserve(3, other, live.index(3, other, 1'b1, chosen));
+    return chosen;
+  endfunction
+
+  // Report above 32,767 on both sides of the sweep, each row of level 3 in turn
+  // Words 95 and 96 sit on either side of the stopped sweep, and a wrong
+  // index bit 8 moves either of them 32 words, to the other side.
+  task sweep_limit_level3();
+    bit [63:0] keys [ROWS][2];
+    phase("level 3: reports above 32,767 to the last swept and the first unswept word, each row in turn");
+    clear_sketch();
+    start_sweep();
+    advance_sweep_to(96);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) keys[row][side] = key_swept_beside(row, 95 + side, row + 4 * side);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) report_now(keys[row][side], 16'd40000);
+    for (int row = 0; row < ROWS; row++)
+      for (int side = 0; side < 2; side++) probe(1, keys[row][side], 4'b1000);
+
+    // Check again once the sweep has passed, where the unswept side's row is alone at 32,767
+    while (live.sweep_active) idle(SLOT_SWEEP);
+    for (int row = 0; row < ROWS; row++) begin
+      expect_alone(1, keys[row][1], 3, row);
+      for (int side = 0; side < 2; side++) probe(1, keys[row][side], 4'b1000);
+    end
+    config_read(ADDR_STAT_SWEEPS);
+  endtask
+
   task run_collide();
     bit [63:0] key;
     bit [63:0] other;
@@ -888,6 +939,7 @@
     end
 
     for (level = 0; level < 3; level++) sweep_batch(level);
+    sweep_limit_level3();
     config_read(ADDR_STAT_REPORTS);
     config_read(ADDR_STAT_LOOKUPS);
   endtask
@@ -1223,6 +1275,7 @@
     #(rpt_period * 0.3);
     bus.rst_rpt_n = 0;
     rpt_reset_active = 1;
+    rpt_rise_by = -1;
     rpt_low_from = rpt_edges + 4;
     rpt_low_until = -1;
     rpt_low_reason = "after rst_rpt_n fell";
@@ -1231,7 +1284,6 @@
     if (bus.rpt_ready !== 1'b0) fail("rpt_ready is high during the report reset");
     report_stream = 0;
     skip_dropped(LATE);
-    rpt_dropped = report_log.size() - arbiter_head[LATE];
     drop_unissued(arbiter_head[LATE]);
     kept_from = report_log.size();
     if (refill) report_queue.push_back(make_report(0, 64'h0A424242_00000000 + (64'(report_log.size()) << 32), 16'd91));
@@ -1246,7 +1298,10 @@
     rpt_reset_active = 0;
   endtask
 
-  task report_reset_case(string name, bit streaming);
+  // A second pulse starts the given number of clk_rpt cycles after the first ends
+  bit rpt_pulses_done = 0;
+
+  task report_reset_case(string name, bit streaming, int second_gap = -1);
     int log_start;
     int first;
     int guard;
@@ -1254,11 +1309,22 @@
     ready_required = 1;
     log_start = report_log.size();
     rpt_release_edges = -1;
+    rpt_pulses_done = 0;
+    rpt_dropped = 0;
+    foreach (report_log[number]) rpt_dropped -= report_log[number].dropped;
     fork
-      rpt_reset_pulse(6, !streaming);
+      begin
+        rpt_reset_pulse(6, !streaming && second_gap < 0);
+        if (second_gap >= 0) begin
+          repeat (second_gap) @(posedge bus.clk_rpt);
+          phase($sformatf("%s: rst_rpt_n falls again", name));
+          rpt_reset_pulse(4, 1);
+        end
+        rpt_pulses_done = 1;
+      end
     join_none
     guard = 0;
-    while (rpt_release_edges < 0 || !reports_all_in() || report_log.size() == log_start) begin
+    while (!rpt_pulses_done || !reports_all_in() || report_log.size() == kept_from) begin
       random_lookup(2, 8);
       guard++;
       if (guard > 200) begin
@@ -1267,6 +1333,7 @@
       end
     end
     first = first_kept();
+    foreach (report_log[number]) rpt_dropped += report_log[number].dropped;
     phase($sformatf("%s: rpt_ready rose %0d report cycles after release, %0d reports dropped, the report offered then was accepted",
                     name, rpt_rise_edges - rpt_release_edges, rpt_dropped));
     random_lookup(2, 8);
@@ -1309,6 +1376,16 @@
     while (report_log.size() < start + 60) random_lookup(2, 8);
     config_read(ADDR_STATUS);
     report_reset_case("partly full FIFO, reports flowing", 1);
+
+    // Let the second reset meet the write side in each step of the first flush
+    for (int gap = 1; gap <= 7; gap += 2) begin
+      phase($sformatf("filling 30 reports behind lookups, for two resets %0d report cycles apart", gap));
+      ready_required = 1;
+      report_stream = 1;
+      start = report_log.size();
+      while (report_log.size() < start + 30) random_lookup(2, 8);
+      report_reset_case($sformatf("partly full FIFO, reset pulsed twice %0d report cycles apart", gap), 1, gap);
+    end
 
     phase("moving both pointers to 127, then filling the FIFO");
     move_pointers(126);
