@@ -432,10 +432,10 @@ index a37438f..488c002 100644
      else $display("BENCH FAIL");
      $finish;
 diff --git a/tb/pre_tb_revision.svh b/tb/pre_tb_revision.svh
-index 4d754c1..7a6e0db 100644
+index 4d754c1..fd09427 100644
 --- a/tb/pre_tb_revision.svh
 +++ b/tb/pre_tb_revision.svh
-@@ -268,3 +268,269 @@
+@@ -268,3 +268,276 @@
      probe(1, key);
      config_read(ADDR_STAT_CONFIG);
    endtask
@@ -561,6 +561,7 @@ index 4d754c1..7a6e0db 100644
 +        idle(SLOT_REPORT);
 +        config_read(ADDR_STAT_REPORTS);
 +        fill(15);
++        if (!live.sweep_active) fail("bench: the governed report slot took no sweep step");
 +        expect_governed(closed_before, reports_before, 1, $sformatf("report in slot %0d, governed report slot after it", seen + 5));
 +        expect_count(95, "after the spacing case");
 +        break;
@@ -609,8 +610,14 @@ index 4d754c1..7a6e0db 100644
 +    for (int number = 0; number < 4; number++) probe(1, slot_keys[number]);
 +    probe(1, slot_keys[96]);
 +
-+    phase("spacing: a report issued just before the first governed report slot blocks that slot");
++    // Leave a sweep waiting, so the blocked report slot takes its first step
++    phase("spacing: a report issued just before the first governed report slot blocks that slot, which takes a sweep step");
++    config_write(ADDR_PERIOD_LOW, 100);
++    wait_sweep_waiting();
++    config_write(ADDR_PERIOD_LOW, 0);
 +    case_spacing();
++    config_read(ADDR_SWEEP_WORD);
++    config_read(ADDR_STATUS);
 +
 +    phase("a burst at the full report rate: reports take one slot in four, accesses keep their order");
 +    push_fresh(60);
