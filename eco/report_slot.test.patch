@@ -19,7 +19,7 @@ index 49d04ce..3a4d7d8 100644
 -plusargs = ["+test=limit"]
 +plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 diff --git a/tb/pre_tb_engine.svh b/tb/pre_tb_engine.svh
-index a37438f..488c002 100644
+index a37438f..571da61 100644
 --- a/tb/pre_tb_engine.svh
 +++ b/tb/pre_tb_engine.svh
 @@ -26,6 +26,7 @@
@@ -49,13 +49,12 @@ index a37438f..488c002 100644
      solver_init();
    endfunction
  
-@@ -150,6 +156,14 @@
+@@ -150,6 +156,13 @@
    function void report_side_checks();
      if (rpt_low_from >= 0 && rpt_edges >= rpt_low_from && (rpt_low_until < 0 || rpt_edges <= rpt_low_until) && bus.rpt_ready !== 1'b0)
        fail($sformatf("rpt_ready is %b at report edge %0d, %s", bus.rpt_ready, rpt_edges, rpt_low_reason));
 +    if (drop_at_rise && bus.rpt_ready === 1'b1 && bus.rst_rpt_n === 1'b1) begin
 +      skip_dropped(LATE);
-+      rpt_dropped = report_log.size() - arbiter_head[LATE];
 +      drop_unissued(arbiter_head[LATE]);
 +      kept_from = report_log.size();
 +      drop_at_rise = 0;
@@ -64,7 +63,7 @@ index a37438f..488c002 100644
      if (bus.rpt_ready === 1'b1 && !rpt_seen_high) rpt_rise_edges = rpt_edges;
      if (bus.rpt_ready === 1'b1) rpt_seen_high = 1;
      if (rpt_rise_by >= 0 && rpt_edges > rpt_rise_by && !rpt_seen_high) begin
-@@ -186,6 +200,7 @@
+@@ -186,6 +199,7 @@
      // Drop every earlier report at the first rise after the last reset
      if (bus.rpt_ready === 1'b1 && !flush_was_high && flush_pending && !pins_low) begin
        drop_unissued(flush_log_start);
@@ -72,7 +71,7 @@ index a37438f..488c002 100644
        flush_pending = 0;
        flush_risen = 1;
        phase($sformatf("rpt_ready rose at report edge %0d, %0d reports of the case dropped", rpt_edges, report_log.size() - flush_log_start));
-@@ -210,6 +225,7 @@
+@@ -210,6 +224,7 @@
      if (report_take) begin
        report_log.push_back('{bus.rpt_data, edges, 1'b0});
        report_taken = 1;
@@ -80,7 +79,7 @@ index a37438f..488c002 100644
      end
    endfunction
  
-@@ -230,6 +246,7 @@
+@@ -230,6 +245,7 @@
    // Drop every report not yet issued, as a reset of either domain does
    function void drop_unissued(int from);
      for (int number = from; number < report_log.size(); number++) report_log[number].dropped = 1;
@@ -88,7 +87,7 @@ index a37438f..488c002 100644
    endfunction
  
    // Early and late bounds of the report arbiter
-@@ -248,10 +265,11 @@
+@@ -248,10 +264,11 @@
      skip_dropped(which);
      if (slot <= arbiter_owned[which]) return 0;
      if (arbiter_head[which] >= report_log.size()) return 0;
@@ -101,7 +100,7 @@ index a37438f..488c002 100644
      return 1;
    endfunction
  
-@@ -271,12 +289,57 @@
+@@ -271,12 +288,57 @@
  
    function void apply_next();
      while (applied < report_log.size() && report_log[applied].dropped) applied++;
@@ -159,7 +158,7 @@ index a37438f..488c002 100644
    // Reports the core has issued, counted as STAT_REPORTS does
    int issued_base = 0;
    int applied_base = 0;
-@@ -479,28 +542,51 @@
+@@ -479,28 +541,51 @@
      return 12'h800 | 12'(level << 8) | 12'(register_number);
    endfunction
  
@@ -222,7 +221,7 @@ index a37438f..488c002 100644
      if (item.high > item.low + 7) begin
        fail("bench: more than eight reports may or may not precede a lookup");
        item.high = item.low + 7;
-@@ -530,6 +616,7 @@
+@@ -530,6 +615,7 @@
      errors_before = live.config_errors;
      if (check_mode == MODE_STRICT) begin
        entry.word = live.descriptor(data);
@@ -230,7 +229,7 @@ index a37438f..488c002 100644
      end else if (kind == KIND_LOOKUP) begin
        live.stat[STAT_LOOKUPS]++;
        entry.word = lookup_word(0, data[92:85], data[83:64]);
-@@ -545,7 +632,7 @@
+@@ -545,7 +631,7 @@
        if (kind == KIND_READ && address >= ADDR_STAT_LOOKUPS && address < 12'h41A) begin
          if (check_mode == MODE_FORMAT) entry.mask[15:0] = 0;
          if (check_mode == MODE_WINDOW && address == ADDR_STAT_REPORTS) begin
@@ -239,7 +238,7 @@ index a37438f..488c002 100644
                     ready: 0, skip: 0};
            entry.kind = CHECK_ANCHOR;
            entry.event_number = add_event(item);
-@@ -596,7 +683,18 @@
+@@ -596,7 +682,18 @@
        content = SLOT_WALK;
        return;
      end
@@ -259,7 +258,7 @@ index a37438f..488c002 100644
      if (accepted) begin
        content = SLOT_DESCRIPTOR;
        descriptors_accepted++;
-@@ -611,18 +709,21 @@
+@@ -611,18 +708,21 @@
        if (check_mode == MODE_STRICT) begin
          if (content == SLOT_UNSURE && allow_unsure == 0) fail($sformatf("bench: slot %0d may or may not take a report", slot));
          if (content == SLOT_UNSURE && live.sweep_pending()) fail($sformatf("bench: slot %0d may or may not take a sweep step", slot));
@@ -290,7 +289,7 @@ index a37438f..488c002 100644
    endfunction
  
    // Walk checks on desc_ready, from the edge of the clear command's slot
-@@ -635,7 +736,22 @@
+@@ -635,7 +735,22 @@
        walk_watch = -1;
      end
      core_reset_checks();
@@ -314,7 +313,7 @@ index a37438f..488c002 100644
    endfunction
  
    task drive(input bit valid, input bit [95:0] data, output bit accepted, output int content);
-@@ -665,14 +781,14 @@
+@@ -665,14 +780,14 @@
    endfunction
  
    // Results due up to eight cycles after desc_ready fell must appear, later ones must not
@@ -331,7 +330,7 @@ index a37438f..488c002 100644
          if (entry.kind == CHECK_WINDOW || entry.kind == CHECK_ANCHOR) skip_event(entry.event_number);
          removed++;
          continue;
-@@ -685,7 +801,9 @@
+@@ -685,7 +800,9 @@
    endfunction
  
    function void wake_up();
@@ -341,7 +340,7 @@ index a37438f..488c002 100644
      arbiter_owned[LATE] = edges;
      issued_base = 0;
      applied_base = applied;
-@@ -694,16 +812,26 @@
+@@ -694,16 +811,26 @@
      last_slot = -1;
      wake_edges = edges;
      phase($sformatf("desc_ready rose %0d cycles after rst_core_n rose", edges - core_release_edges));
@@ -373,7 +372,7 @@ index a37438f..488c002 100644
          if (core_release_edges < 0) rpt_low_until = -1;
          rpt_low_reason = "after the core reset began";
        end else if (edges >= core_fall_edges + 4) begin
-@@ -851,6 +979,22 @@
+@@ -851,6 +978,22 @@
      end
    endtask
  
@@ -396,7 +395,7 @@ index a37438f..488c002 100644
    // Let every pushed report issue, with no descriptor between them
    task settle_reports();
      int guard;
-@@ -1137,6 +1281,7 @@
+@@ -1137,6 +1280,7 @@
    // Reset of both domains at the start of a run
    task initial_reset();
      int guard;
@@ -404,7 +403,7 @@ index a37438f..488c002 100644
      bus.rst_core_n = 0;
      bus.rst_rpt_n = 0;
      repeat (20) @(negedge bus.clk_core);
-@@ -1154,6 +1299,7 @@
+@@ -1154,6 +1298,7 @@
          break;
        end
      end
@@ -412,7 +411,7 @@ index a37438f..488c002 100644
      guard = 0;
      while (bus.rpt_ready !== 1'b1 && guard < 400) begin
        @(negedge bus.clk_core);
-@@ -1161,6 +1307,7 @@
+@@ -1161,6 +1306,7 @@
      end
      if (bus.rpt_ready !== 1'b1) fail("rpt_ready did not rise after reset");
      live.reset();
@@ -420,7 +419,7 @@ index a37438f..488c002 100644
      drop_unissued(0);
      arbiters_reset();
      issued_base = 0;
-@@ -1175,8 +1322,8 @@
+@@ -1175,8 +1321,8 @@
  
    task finish_run();
      drain();
@@ -432,10 +431,10 @@ index a37438f..488c002 100644
      else $display("BENCH FAIL");
      $finish;
 diff --git a/tb/pre_tb_revision.svh b/tb/pre_tb_revision.svh
-index 4d754c1..fd09427 100644
+index 4d754c1..b4cefcb 100644
 --- a/tb/pre_tb_revision.svh
 +++ b/tb/pre_tb_revision.svh
-@@ -268,3 +268,276 @@
+@@ -268,3 +268,279 @@
      probe(1, key);
      config_read(ADDR_STAT_CONFIG);
    endtask
@@ -664,10 +663,13 @@ index 4d754c1..fd09427 100644
 +    if (lowest_count() < 100) fail($sformatf("bench: %0d reports counted before the report reset", lowest_count()));
 +    rpt_release_edges = -1;
 +    first = report_log.size();
++    rpt_dropped = 0;
++    foreach (report_log[number]) rpt_dropped -= report_log[number].dropped;
 +    fork
 +      rpt_reset_pulse(6, 1);
 +    join_none
 +    while (rpt_release_edges < 0 || !reports_all_in() || report_log.size() == first) lookup(1, filler_keys[last_slot % 4], FILLER_TENANT);
++    foreach (report_log[number]) rpt_dropped += report_log[number].dropped;
 +    phase($sformatf("rpt_ready rose %0d report cycles after release, %0d reports dropped", rpt_rise_edges - rpt_release_edges, rpt_dropped));
 +    settle_provisional();
 +    closed_before = closed_slots;
@@ -713,13 +715,74 @@ index 4d754c1..fd09427 100644
 +    config_read(ADDR_STAT_LOOKUPS);
 +  endtask
 diff --git a/tb/pre_tb_runs.svh b/tb/pre_tb_runs.svh
-index 041f6a0..dfa2262 100644
+index 8601f60..af42b0b 100644
 --- a/tb/pre_tb_runs.svh
 +++ b/tb/pre_tb_runs.svh
-@@ -1223,17 +1223,16 @@
-     #(rpt_period * 0.3);
+@@ -99,9 +99,8 @@
+     longint phase_start;
+     longint accepted_start;
+     int mops;
+-    bit [31:0] opening [6];
+-    bit [31:0] closing [6];
+-    bit [11:0] counters [6] = '{12'h410, 12'h411, 12'h412, 12'h413, 12'h418, 12'h419};
++    longint opening_slot;
++    bit [11:0] counters [3] = '{ADDR_STAT_LOOKUPS, ADDR_STAT_REPORTS, ADDR_STAT_CONFIG};
+     phase("set-up: tenants, key pool and 256 reports");
+     setup_tenants();
+     make_pool(600);
+@@ -117,29 +116,29 @@
+     report_stream = 1;
+     ready_required = 1;
+     fill(40);
+-    window_slots = 2500;
+-    for (int number = 0; number < 6; number++) begin
+-      capture_next = CAPTURE_USER + number;
+-      config_read(counters[number]);
+-    end
+-    phase_start = last_slot - 5;
+-    while (last_slot < phase_start + window_slots - 1) begin
+-      if (random_below(100) < 95) random_lookup(2, 16);
+-      else desc(random_read_descriptor());
+-    end
+-    for (int number = 0; number < 6; number++) begin
+-      capture_next = CAPTURE_USER + 6 + number;
+-      config_read(counters[number]);
++
++    // Read the low halves in the three slots after a report slot, at the start and at the end
++    // A governed report slot can then split neither group, and both sit at
++    // the same offsets, so the window holds exactly the operations of its
++    // slots. No counter grows by 65,536 in it.
++    for (int group = 0; group < 2; group++) begin
++      while (!rule_view[LATE].report_slot(last_slot + 1)) random_lookup(2, 16);
++      idle(SLOT_ANY);
++      for (int number = 0; number < 3; number++) begin
++        capture_next = CAPTURE_USER + 3 * group + number;
++        config_read(counters[number]);
++        if (number == 0 && group == 0) opening_slot = last_slot;
++      end
++      while (group == 0 && last_slot < opening_slot + 2496) begin
++        if (random_below(100) < 95) random_lookup(2, 16);
++        else desc(random_read_descriptor());
++      end
+     end
++    window_slots = last_slot - 2 - opening_slot;
+     ready_required = 0;
+     drain();
+-    for (int number = 0; number < 6; number++) begin
+-      opening[number] = captured[CAPTURE_USER + number];
+-      closing[number] = captured[CAPTURE_USER + 6 + number];
+-    end
+     counted = 0;
+-    for (int number = 0; number < 3; number++)
+-      counted += longint'({closing[2 * number + 1][15:0], closing[2 * number][15:0]}) - longint'({opening[2 * number + 1][15:0], opening[2 * number][15:0]});
++    for (int number = 0; number < 3; number++) counted += longint'(16'(captured[CAPTURE_USER + 3 + number][15:0] - captured[CAPTURE_USER + number][15:0]));
+     mops = int'(counted * 1000 / window_slots);
+     phase($sformatf("STAT_LOOKUPS + STAT_REPORTS + STAT_CONFIG grew by %0d over %0d slots", counted, window_slots));
+     $display("FIGURE mops %0d", mops);
+@@ -1276,16 +1275,16 @@
      bus.rst_rpt_n = 0;
      rpt_reset_active = 1;
+     rpt_rise_by = -1;
 +    rpt_flush_window = 1;
      rpt_low_from = rpt_edges + 4;
      rpt_low_until = -1;
@@ -730,22 +793,21 @@ index 041f6a0..dfa2262 100644
 +    // Drop the FIFO's reports when rpt_ready rises, since the rule can still issue some before the core sees the flush
      report_stream = 0;
 -    skip_dropped(LATE);
--    rpt_dropped = report_log.size() - arbiter_head[LATE];
 -    drop_unissued(arbiter_head[LATE]);
 -    kept_from = report_log.size();
 +    drop_at_rise = 1;
      if (refill) report_queue.push_back(make_report(0, 64'h0A424242_00000000 + (64'(report_log.size()) << 32), 16'd91));
      bus.rst_rpt_n = 1;
      rpt_release_edges = rpt_edges;
-@@ -1269,6 +1268,7 @@
-     first = first_kept();
+@@ -1336,6 +1335,7 @@
+     foreach (report_log[number]) rpt_dropped += report_log[number].dropped;
      phase($sformatf("%s: rpt_ready rose %0d report cycles after release, %0d reports dropped, the report offered then was accepted",
                      name, rpt_rise_edges - rpt_release_edges, rpt_dropped));
 +    settle_provisional();
      random_lookup(2, 8);
      ready_required = 0;
      config_read(ADDR_STAT_REPORTS);
-@@ -1292,6 +1292,8 @@
+@@ -1359,6 +1359,8 @@
    task run_rst_rpt();
      int start;
      int guard;
@@ -754,9 +816,9 @@ index 041f6a0..dfa2262 100644
      setup_tenants();
      make_pool(300);
      random_tenants(2, 8);
-@@ -1310,21 +1312,29 @@
-     config_read(ADDR_STATUS);
-     report_reset_case("partly full FIFO, reports flowing", 1);
+@@ -1387,21 +1389,29 @@
+       report_reset_case($sformatf("partly full FIFO, reset pulsed twice %0d report cycles apart", gap), 1, gap);
+     end
  
 -    phase("moving both pointers to 127, then filling the FIFO");
 +    // Fill the FIFO behind lookups, while the report slots take one report in four
@@ -791,7 +853,7 @@ index 041f6a0..dfa2262 100644
    endtask
  
    // Run 8: random mixed traffic
-@@ -1418,6 +1428,7 @@
+@@ -1495,6 +1505,7 @@
      @(posedge bus.clk_rpt);
      #(rpt_period * 0.3);
      bus.rst_rpt_n = 0;
@@ -799,7 +861,7 @@ index 041f6a0..dfa2262 100644
      flush_pending = 1;
      flush_risen = 0;
      fresh_taken = 0;
-@@ -1561,6 +1572,7 @@
+@@ -1638,6 +1649,7 @@
        "random": watchdog_cycles = 16000;
        "flush": watchdog_cycles = 40000;
        "limit": watchdog_cycles = 20000;
@@ -807,7 +869,7 @@ index 041f6a0..dfa2262 100644
        default: watchdog_cycles = 20000;
      endcase
      $display("[%s] seed %0d, clk_core %0.3f ns, clk_rpt %0.3f ns with phase %0.3f ns", test_name, seed_value, core_period, rpt_period, rpt_phase);
-@@ -1580,6 +1592,7 @@
+@@ -1657,6 +1669,7 @@
        "random": run_random();
        "flush": run_flush();
        "limit": run_limit();

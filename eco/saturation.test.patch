@@ -13,7 +13,7 @@ index dd89d4a..0ac28df 100644
      "instance": "dut.u_sketch_l0",
      "plusargs": [
 diff --git a/designs/wolffish_pre.json b/designs/wolffish_pre.json
-index abec9e5..06ee4b2 100644
+index a010e18..cb77e03 100644
 --- a/designs/wolffish_pre.json
 +++ b/designs/wolffish_pre.json
 @@ -55,6 +55,9 @@
@@ -348,10 +348,10 @@ index 0000000..4d754c1
 +    config_read(ADDR_STAT_CONFIG);
 +  endtask
 diff --git a/tb/pre_tb_runs.svh b/tb/pre_tb_runs.svh
-index da1a69c..041f6a0 100644
+index 962bc11..8601f60 100644
 --- a/tb/pre_tb_runs.svh
 +++ b/tb/pre_tb_runs.svh
-@@ -1560,6 +1560,7 @@
+@@ -1637,6 +1637,7 @@
        "rst_rpt": watchdog_cycles = 10000;
        "random": watchdog_cycles = 16000;
        "flush": watchdog_cycles = 40000;
@@ -359,7 +359,7 @@ index da1a69c..041f6a0 100644
        default: watchdog_cycles = 20000;
      endcase
      $display("[%s] seed %0d, clk_core %0.3f ns, clk_rpt %0.3f ns with phase %0.3f ns", test_name, seed_value, core_period, rpt_period, rpt_phase);
-@@ -1578,6 +1579,7 @@
+@@ -1655,6 +1656,7 @@
        "rst_rpt": run_rst_rpt();
        "random": run_random();
        "flush": run_flush();
