@@ -107,7 +107,7 @@ The model also holds revision 1 (the interface specification, section Revision 1
    * - ``rule_governs(slot, late)``, ``desc_ready_open(slot, late)``, ``report_allowed(slot, last, late)``
      - Whether the rule governs a slot, whether ``desc_ready`` may accept its descriptor, and whether a slot without a descriptor may take a report
 
-``make check-model-revision`` runs these methods and the limit through 40 cases taken from the specification, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench itself has no run of revision 1 yet.
+``make check-model-revision`` runs these methods and the limit through 40 cases taken from the specification, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench uses them in its revised form (see Revision 1).
 
 How the bench feeds the model
 -----------------------------
@@ -358,7 +358,7 @@ Known misses and weaknesses
 * The window between the start of a core flush and the write side's reaction is a few ``clk_rpt`` cycles wide. The ``flush`` run offers a report in every cycle of it at four ``clk_rpt`` phases, but it cannot make a synchronizer land late, so the races of the FIFO model are not reproduced (see Counterexamples of the Murphi models).
 * ``STAT_SWEEPS``, ``STAT_OVERRUNS`` and ``STAT_CONFIG`` never reach their high halves. Only ``STAT_LOOKUPS`` does, in ``config``.
 * The bench checks no scan path. Scan shift has its own simulation.
-* No run of the bench covers revision 1. Its limit and report slots are checked in the model alone.
+* The committed bench has no run of revision 1. Its runs stand in test patches (see Revision 1).
 * ``ROWS`` is 4 in the model, as specified. A design with another number of rows fails every run that reads the ``ROWS`` or ``SEED`` registers.
 
 Results
@@ -495,3 +495,162 @@ Such a mutant moves every counter of the row to another fixed counter, 32 words 
 The last case of ``collide`` uses that exception. With the sweep stopped at word 96, a key with row 0 of level 3 on word 95 takes a report of 40,000 and must read 40,000, and under the mutant its counter lies on word 127, which is not swept, and reads 32,767. A key on word 96 must read 32,767, and under the mutant lies on word 64 and reads 40,000. Each key's other rows lie on swept words and hold 40,000, so row 0 gives the level's estimate. On the mutant netlist that sign-off wrote, with mutant 9 switched on, ``collide`` then failed with six wrong classes, for example ``result 0cb00d54, expected 1cb00d54``. The run above catches mutant 9 in ``collide``. A mutant of the same kind on index bits 0 to 2 only swaps lanes inside every word, which no sweep sees, so it would stay a survivor like mutant 6.
 
 The two survivors of the FIFO write side's flush in an earlier draw belonged to the RTL before the FIFO change and are no longer drawn.
+
+Revision 1
+----------
+
+The update limit and the report slots of revision 1 are tested by the bench in its revised form, which is kept as two patches in ``eco/`` so that the committed bench still runs on the frozen RTL. Each test patch applies after the RTL patch of the same change. To run the revision, you apply all four to a copy of the tree, from its root:
+
+.. code-block:: sh
+
+   for name in saturation.rtl saturation.test report_slot.rtl report_slot.test; do
+     patch -p1 --forward --fuzz=0 < eco/$name.patch
+   done
+   signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage -j 4 --out build/rev-top
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-pre_sketch
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changes
+   * - ``saturation.test.patch``
+     - Builds the reference model with ``REVISION_1`` in the bench of both levels (``defines`` in ``designs/*.json``), adds the run ``limit`` in ``tb/pre_tb_revision.svh``, and adds an extra bench to ``signoff/wolffish_pre.toml`` and ``signoff/pre_sketch.toml`` that runs it
+   * - ``report_slot.test.patch``
+     - Makes the slot engine follow the report slot rule in every run, adds the run ``slots`` with seeds 1 and 2 to the extra bench, and changes the fourth case of ``rst_rpt``
+
+The bench already has the twelve runs that sign-off allows, so the new runs stand in an ``[[extra_bench]]`` of the same top. Sign-off runs an extra bench in ``coverage`` and ``mutants``, where a failing run fails the check, but not in ``bench``.
+
+How the bench follows the report slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bound of the report arbiter keeps a copy of the model for the FIFO count and the slot phase. Both copies log every accepted report by the last ``clk_core`` edge before its acceptance, and each logs the reports that its own bound issues, so the early bound counts a report from the third edge and the late bound from the fourth. A bound issues a report only where the model's ``report_allowed`` lets it, and the slots are numbered from the edge at which ``desc_ready`` rises after the init walk, less 255. The engine then checks the following in every run:
+
+* ``desc_ready`` must be low before a slot that both bounds govern as a report slot. Where a run requires ``desc_ready`` in normal operation, it must be high before every slot that neither bound can govern.
+* ``STATUS`` bits 15:8 must equal the count of the read's own slot whenever the two bounds agree on it, which is tighter than the base bench's eight edges.
+* If the slot after a ``CONTROL`` write is a governed report slot, the clear walk must start in it.
+
+A few places of the base bench had to allow for the rule:
+
+* A report reset drops the FIFO's reports when ``rpt_ready`` rises again, not when ``rst_rpt_n`` rises, because governed report slots can still issue reports until the core side sees the flush. The last report that an idle slot takes during a report reset stays in doubt, since the flush empties the head register at an edge that the ports do not show. Lookups accept the class with and without it until a read of ``STAT_REPORTS`` tells whether it was issued.
+* A core reset that begins while the rule governs can find ``desc_ready`` already low for a report slot, so the bench takes the reset's fall to lie between two edges and lets results due in that edge pass either way.
+* The slot right after the init walk, which no descriptor can reach, is given to the arbiter, so a report accepted during the walk is issued there in the model as in the design.
+* Where the rule starts or stops, the two bounds can issue one report in different slots, so the window checks take the lower and the higher head of the two.
+* ``workload`` reads the low halves of the three counters for ``FIGURE mops`` in the three slots after a report slot, at the start and at the end of the full-rate phase, because a governed report slot inside one group of six reads would move its offsets. Both groups then sit at the same offsets again, and the window holds exactly one operation per slot.
+* The fourth case of ``rst_rpt`` can no longer hold 128 reports with a descriptor in every slot, because the report slots drain the FIFO. It fills the FIFO until ``rpt_ready`` falls, checks that at most 128 reports are held and at least 124, and resets the report domain with the rule governing. The FIFO's depth of exactly 128 is checked in ``slots`` during a clear walk instead.
+
+Runs of revision 1
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - ``clk_core`` cycles
+   * - ``limit``
+     - ``LIMIT`` of every level at its address and alias: reset value, writes with ``data[63:4]`` set, reads 1 to 7 slots after a write, and the reserved register beside it. One report to fresh counters and a second one, with k = 0, 1, 15 and 9 rotated over the four levels, so each level limits with each k and the other levels keep theirs. A write of k between two reports to one counter, at every level with every k, the write 1 to 7 slots after the first report and 1 to 3 before the second, and lookups in every other slot, with one row of one level read alone. A write of k, then a report 1 to 7 slots later. Counters above the limit (5,000 at L = 511 and 1) that no report lowers, and a row of 100 raised to L. Reports during a sweep to unswept words with k = 0, 1, 9, 14 and 15, read before and after the sweep passes, where the doubled write is not limited. Writes of k in the slots before and after a sweep step of the key's word. A clear walk that keeps k, and a core reset that sets it to 0.
+     - 3,000
+   * - ``slots``, seeds 1 and 2
+     - With a descriptor offered in every cycle: 95 reports and no governed slot, a 96th and exactly one governed report slot, then 97 and two, each ending at 95, with ``STATUS`` read in every slot. A report in the idle slot just before the first governed report slot, which then cannot take a report and takes the first step of a waiting sweep. A burst of 60 reports at the full rate, in which reports must take one slot in four without a break, while configuration writes and reads, ``LIMIT`` accesses and lookups meet every slot of four. The fall to 95, after which no slot is governed. Clear walks with their command in the slot before a governed report slot and three slots before one, and the FIFO filled to exactly 128 during the walk. A report reset with more than 96 reports counted and a report offered as ``rpt_ready`` rises. Two core resets with more than 96 reports counted, with a descriptor and a report offered through them, then the FIFO filled past 96 again, so the report slots must follow the numbering from the new init walk.
+     - 4,100 each
+
+Every run checks that each accepted descriptor gets its result 15 cycles later.
+
+Results of revision 1
+~~~~~~~~~~~~~~~~~~~~~
+
+The four patches were applied to a copy of the tree at commit ``b1d4586``, and sign-off was run from its root with four threads:
+
+.. code-block:: sh
+
+   signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/rev-top-ci
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/rev-pre_sketch-ci
+
+Both ended with ``SIGNOFF PARTIAL`` and passed design (14 of 14 items), bench (16 of 16 at the top, 15 of 15 at the partition), coverage (3 of 3) and mutants (2 of 2). Lock was N/A. The twelve runs of the bench pass with the model in its revision, and the three runs of the extra bench pass in coverage and in the mutant check's run without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - ``wolffish_pre``
+     - ``pre_sketch``
+   * - ``bench_mops``
+     - at least 1,000
+     - 1,000
+     - 1,000
+   * - ``bench_lookup_latency``
+     - at most 18
+     - 15
+     - 15
+   * - Lines covered
+     - 90%
+     - 100% (536 of 536)
+     - 100% (196 of 196)
+   * - Branches covered
+     - 90%
+     - 100% (201 of 201)
+     - 100% (72 of 72)
+   * - Mutants caught, all and control
+     - 85%, 70%
+     - 30 of 30, 20 of 20
+     - 28 of 30, 19 of 20
+   * - ``rtl_simulation_s``, the twelve runs
+     - under 40
+     - 4.8
+     - 4.4
+
+In ``workload`` the full-rate phase counts 2,500 operations in 2,500 slots, and 1,533 report slots are governed over the run. The runs ``dr1``, ``collide``, ``random``, ``rst_core`` and ``rst_rpt`` also fill the FIFO past 96 and see governed report slots. The three runs of the extra bench take about 0.25 s of processor time together. The machine was loaded during these runs, so ``rtl_simulation_s`` is above the base bench's figure with no change of the work done. The partition's survivors are mutants 6, 30 and 97 of Known survivors, and neither level's draw placed a mutant in the report slot logic. The top's draw placed two in the limit's logic (the load of ``update_exponent`` and the ``LIMIT`` address decode) and the partition's one (the same load), all caught, so the altered copies below stand in for the rest. The mutant check's runs of the extra bench caught no mutant that the bench's own twelve runs missed.
+
+Each new check was also run on a bad input. Except for the first row, the inputs were built by hand with sign-off's Verilator options, from the four patches with one RTL line altered as the row says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Runs that fail
+     - First error
+   * - The frozen RTL with both test patches, through ``signoff run signoff/wolffish_pre.toml --only lock,design,bench``, and ``limit`` and ``slots`` on the program it built
+     - ``workload``, ``dr1``, ``collide``, ``config``, ``rst_core``, ``rst_rpt``, ``random``, and ``limit`` and ``slots``
+     - ``desc_ready is 1 at edge 483, before the governed report slot 484``, and in ``limit`` ``result 88100000, expected 88100005``
+   * - The saturation patch alone with both test patches
+     - ``workload``, ``dr1``, ``collide``, ``rst_core``, ``rst_rpt``, ``random`` and ``slots``, while ``config`` and ``limit`` pass
+     - ``desc_ready is 1 at edge 459, before the governed report slot 460``
+   * - The copy of k loaded at P1, so a write also governs the reports 1 to 4 slots before it
+     - ``limit``, ``slots``
+     - ``result 38000037, expected 18000037``
+   * - The copy of k kept through a core reset
+     - ``limit``, ``slots``
+     - ``result 0c900187, expected 1c900187``, after the core reset
+   * - The report gate taken from the count one edge late
+     - ``slots``
+     - ``result 84120005, expected 84120006``, the ``STAT_REPORTS`` read after the spacing case
+   * - Threshold of 97 in place of 96
+     - ``slots``, ``rst_core``
+     - ``desc_ready is 1 at edge 459, before the governed report slot 460``
+   * - Slot phase reset to 1
+     - ``slots``, ``workload``, ``rst_rpt``, ``rst_core``
+     - ``desc_ready is 0 in normal operation, before slot 459``
+   * - Slot phase restarted by a clear walk
+     - ``slots``
+     - ``desc_ready is 1 at edge 1623, before the governed report slot 1624``, after the first walk
+   * - No report issued in a governed report slot
+     - ``slots``, ``workload``, ``rst_rpt``, ``rst_core``
+     - ``workload`` prints ``FIGURE mops 750`` and ``bench: reports did not settle``
+   * - Occupancy that drops a report at the edge of its own slot
+     - ``slots`` with seed 1 only
+     - ``desc_ready is 1 at edge 743, before the governed report slot 744``
+   * - Head register kept through a report flush
+     - ``slots``, ``rst_rpt``
+     - ``result 0c80009a, expected 1c80009a``, a dropped report's key
+
+Known misses of revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off runs an extra bench in ``coverage`` and ``mutants`` only, and not at a release. At a release the revision rests on the twelve runs, which see the report slots in six runs but the limit only in ``config``, at k = 3.
+* A report that still counts at the edge of its own slot is seen only in the spacing case, and only when its phase lets the count fall at that edge. The altered occupancy above fails seed 1 and passes seed 2.
+* Simulation never lets a synchronizer land late, so the count always takes the third edge. The bench accepts the fourth as well wherever the bounds differ, but the late landing itself is not exercised.
+* The last governed report slot of a report reset is known only after a read of ``STAT_REPORTS``. ``slots`` saw it dropped with both seeds and ``rst_rpt`` saw it issued, so each outcome was checked once.
+* A sweep period that elapses while the rule governs and descriptors fill every other slot, which must count as an overrun, has no case.
+* While a report reset runs, the bench does not require ``desc_ready`` low before a governed report slot, because the count may already read 0.
