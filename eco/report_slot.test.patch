@@ -19,7 +19,7 @@ index 49d04ce..3a4d7d8 100644
 -plusargs = ["+test=limit"]
 +plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 diff --git a/tb/pre_tb_engine.svh b/tb/pre_tb_engine.svh
-index a37438f..571da61 100644
+index a37438f..62ec383 100644
 --- a/tb/pre_tb_engine.svh
 +++ b/tb/pre_tb_engine.svh
 @@ -26,6 +26,7 @@
@@ -387,8 +387,8 @@ index a37438f..571da61 100644
 +    override_set = 1;
 +    config_read(ADDR_STAT_REPORTS);
 +    fill(17);
-+    phase($sformatf("report %0d was %s before the flush", provisional,
-+                    (int'(captured[CAPTURE_PROVISIONAL][15:0]) != certain) ? "issued" : "dropped"));
++    if (int'(captured[CAPTURE_PROVISIONAL][15:0]) != certain) phase($sformatf("report %0d was issued before the flush", provisional));
++    else phase($sformatf("report %0d was dropped by the flush", provisional));
 +    resolve_provisional(int'(captured[CAPTURE_PROVISIONAL][15:0]) != certain);
 +  endtask
 +
