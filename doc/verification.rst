@@ -90,13 +90,17 @@ The model also holds revision 1 (the interface specification, section Revision 1
    * - ``walk_begin(slot)``, ``report_slot(slot)``
      - Number the slots from the init walk's first step, and tell a report slot
    * - ``fifo_accept(edge)``, ``fifo_issue(slot)``, ``fifo_flush()``
-     - Log a report by the last ``clk_core`` edge before its acceptance, log its issue slot, or forget both logs
+     - Log a report by the last ``clk_core`` edge before its acceptance, log its issue slot, or forget both logs after a core reset
+   * - ``fifo_flush_at(edge)``
+     - Forget both logs from the edge at which the core side empties its head register in a report domain flush. Counts loaded before that edge stand.
    * - ``occupancy(edge, late)``
      - The count loaded at a ``clk_core`` edge, with the synchronizer early or one edge late
    * - ``rule_governs(slot, late)``, ``desc_ready_open(slot, late)``, ``report_allowed(slot, last, late)``
-     - Whether the rule governs a slot, whether ``desc_ready`` may accept its descriptor, and whether a slot without a descriptor may take a report
+     - Whether the rule governs a slot, whether ``desc_ready`` may accept its descriptor (which needs the issue of slot - 3 logged), and whether a slot without a descriptor may take a report
+   * - ``report_issued(slot)``
+     - Whether a report was logged for that slot
 
-``make check-model-revision`` runs these methods and the limit through 40 cases taken from the specification, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench itself has no run of revision 1 yet.
+``make check-model-revision`` runs these methods and the limit through 69 cases taken from the specification and its review, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench itself has no run of revision 1 yet.
 
 How the bench feeds the model
 -----------------------------

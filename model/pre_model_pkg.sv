@@ -124,6 +124,9 @@ package pre_model_pkg;
     longint phase_origin;
     longint fifo_seen [$];
     longint fifo_issued [$];
+    longint flush_edge;
+    longint flushed_seen [$];
+    longint flushed_issued [$];
 
     function new(bit with_revision = REVISION);
       revision = with_revision;
@@ -166,6 +169,9 @@ package pre_model_pkg;
       phase_origin = other.phase_origin;
       fifo_seen = other.fifo_seen;
       fifo_issued = other.fifo_issued;
+      flush_edge = other.flush_edge;
+      flushed_seen = other.flushed_seen;
+      flushed_issued = other.flushed_issued;
     endfunction
 
     // Hash and estimate
@@ -302,14 +308,35 @@ package pre_model_pkg;
     endfunction
 
     // Log a report issued in a slot, numbered by the edge that launches it
+    // The slot of the flush edge can still issue the head, which belongs to the old log.
     function void fifo_issue(longint slot);
-      fifo_issued.push_back(slot);
+      if (slot <= flush_edge) flushed_issued.push_back(slot);
+      else fifo_issued.push_back(slot);
     endfunction
 
-    // Forget the reports of a flush or a core reset
+    // Forget the reports of a core reset
     function void fifo_flush();
       fifo_seen.delete();
       fifo_issued.delete();
+      flushed_seen.delete();
+      flushed_issued.delete();
+      flush_edge = -64'sd1 <<< 62;
+    endfunction
+
+    // Forget the reports of a report domain flush from the edge that empties the head register
+    // The counts loaded before that edge stand, so the three slots after it can still be governed.
+    function void fifo_flush_at(longint core_edge);
+      flushed_seen = fifo_seen;
+      flushed_issued = fifo_issued;
+      flush_edge = core_edge;
+      fifo_seen.delete();
+      fifo_issued.delete();
+    endfunction
+
+    function bit report_issued(longint slot);
+      foreach (fifo_issued[number]) if (fifo_issued[number] == slot) return 1;
+      foreach (flushed_issued[number]) if (flushed_issued[number] == slot) return 1;
+      return 0;
     endfunction
 
     // Count the occupancy loaded at a clk_core edge
@@ -319,6 +346,11 @@ package pre_model_pkg;
     function int occupancy(longint core_edge, bit late);
       int count;
       count = 0;
+      if (core_edge < flush_edge) begin
+        foreach (flushed_seen[number]) if (core_edge >= flushed_seen[number] + (late ? 4 : 3)) count++;
+        foreach (flushed_issued[number]) if (flushed_issued[number] < core_edge) count--;
+        return count;
+      end
       foreach (fifo_seen[number]) if (core_edge >= fifo_seen[number] + (late ? 4 : 3)) count++;
       foreach (fifo_issued[number]) if (fifo_issued[number] < core_edge) count--;
       return count;
@@ -334,14 +366,18 @@ package pre_model_pkg;
     endfunction
 
     // Give desc_ready at edge slot - 1, which would accept the slot's descriptor
+    // A report issued in slot - 3 already rules out one in this slot, so desc_ready stays up.
     function bit desc_ready_open(longint slot, bit late);
-      return !(rule_governs(slot, late) && report_slot(slot));
+      return !(rule_governs(slot, late) && report_slot(slot) && !report_issued(slot - 3));
     endfunction
 
     // Decide whether a slot without a descriptor may take the head report
+    // The two slots before a governed report slot are kept free of reports.
     function bit report_allowed(longint slot, longint last_report, bit late);
       if (slot < last_report + 4) return 0;
       if (rule_governs(slot, late) && !report_slot(slot)) return 0;
+      if (rule_governs(slot + 1, late) && report_slot(slot + 1)) return 0;
+      if (rule_governs(slot + 2, late) && report_slot(slot + 2)) return 0;
       return 1;
     endfunction
 
