@@ -405,7 +405,7 @@ Other partition addresses read 0 and ignore writes.
 Clear walks
 -----------
 
-A write of 1 to ``CONTROL`` bit 0 starts a clear walk. ``desc_ready`` falls at the edge at which the write is issued, one edge after it was accepted. A descriptor accepted at that same edge is still issued ahead of the walk, and the walk then writes zeros to words 0 to 127 of every row of every level in 128 consecutive slots, in which nothing else is issued. ``desc_ready`` rises after the last step. Reports wait in the FIFO, and a sweep under way resumes after the walk where it stopped.
+A write of 1 to ``CONTROL`` bit 0 starts a clear walk. If the write is issued in slot *w*, ``desc_ready`` falls at edge *w*, one edge after the write was accepted. The walk starts in slot *w* + 1. Only a descriptor accepted at edge *w* is issued ahead of it, in slot *w* + 1, and the walk then starts in slot *w* + 2. Slot *w* + 1 never takes a report or a sweep step. The walk writes zeros to words 0 to 127 of every row of every level in 128 consecutive slots, in which nothing else is issued, and ``desc_ready`` rises after the last step. Reports wait in the FIFO, and a sweep under way resumes after the walk where it stopped.
 
 After a core reset an init walk clears the sketch in the same way and every tenant entry, in 256 slots, and ``desc_ready`` stays low until it ends.
 
@@ -575,7 +575,9 @@ The base answers the same accesses as any reserved partition address: a write gi
    * - Case
      - Outcome
    * - A write of *k* issued between two reports to one counter, at any distance
-     - The write governs the later report only. The earlier report uses the old *k*. The later report's minimum includes the earlier update, so if that update stands above the new limit, U = L and the counter keeps the earlier value.
+     - The write governs the later report only, and the earlier report uses the old *k*. The later report takes U = min(*m* + *w*, L) with the new L, where its minimum *m* includes the earlier update. A row counter above L keeps its value. When both reports are of one key and the earlier update stands above the new L, *m* is above L, so U = L and no counter of the key changes.
+   * - Two writes of *k* around one report, also in three consecutive slots
+     - The report uses *k* of the earlier write. The later write governs only the reports after it.
    * - A report whose counters already stand above L, because they were raised before *k* was lowered
      - No counter is lowered. A row above L keeps its value, since max(counter, U) is at least the counter. When the minimum m is above L, U = L and no counter of the key changes. Lookups see such a value until sweeps have halved it below L.
    * - A report during a sweep to a counter whose word has not been swept yet (section Sweep)
@@ -596,12 +598,31 @@ Slots are numbered from the first step of the init walk after a core reset, whic
 
 The core counts the reports in the FIFO at every ``clk_core`` edge. A report counts from the third ``clk_core`` edge after the ``clk_rpt`` edge that accepted it, or from the fourth when its write pointer bit passes the synchronizer one edge late. A report still counts at the edge of the slot that issues it and no longer at the edge after that. The count is 0 while the core side takes part in a flush. ``STATUS`` bits 15:8 return the count loaded at the edge of the read's own slot, in the base as well.
 
-Slot *m* is governed by the rule when the count loaded at edge *m* - 3 is 96 or more. In a governed slot:
+Below, C(*e*) is the count loaded at edge *e*. Slot *m* is governed by the rule when C(*m* - 3) is 96 or more, and three rules then apply:
 
-1. If *m* is a report slot, ``desc_ready`` falls at edge *m* - 2 and rises again at edge *m* - 1, unless a walk, a reset or the rule keeps it low. No transfer takes place at edge *m* - 1, so slot *m* holds no descriptor. The slot issues the FIFO head if the spacing of four slots allows, or else a sweep step if a sweep is under way or waiting, or else nothing.
-2. If *m* is not a report slot, no report is issued in it. Without a descriptor it takes a sweep step or stays idle.
+1. A governed slot that is not a report slot issues no report. Without a descriptor it takes a sweep step or stays idle.
+2. Slots *m* - 2 and *m* - 1 before a governed report slot *m* issue no report, whether they are governed or not.
+3. A governed report slot *m* is held for a report, unless slot *m* - 3 issued one. ``desc_ready`` then falls at edge *m* - 2 and rises again at edge *m* - 1, unless a walk, a reset or the rule keeps it low. No transfer takes place at edge *m* - 1, so slot *m* holds no descriptor, and it issues the FIFO head. If slot *m* - 3 issued a report, the spacing rules out a report in slot *m*, ``desc_ready`` is not lowered for it, and slot *m* follows the base rules.
 
-A slot that is not governed follows the base rules of section Issue and ordering. There is no hysteresis: the rule stops in the first slot whose count reads below 96 and starts again in the same way. Report slots are four slots apart, so with descriptors offered in every cycle and the count at 96 or more, reports take exactly one slot in four and descriptors the other three.
+A held report slot goes through these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - *m* - 3
+     - C(*m* - 3) of 96 or more is loaded. Slot *m* - 3 is issued without a report.
+   * - *m* - 2
+     - ``desc_ready`` falls. Slot *m* - 2 is issued without a report.
+   * - *m* - 1
+     - ``desc_ready`` rises, and no transfer takes place. Slot *m* - 1 is issued without a report.
+   * - *m*
+     - Slot *m* issues the FIFO head. A transfer can take place again.
+   * - *m* + 1
+     - The report no longer counts.
+
+Rule 2 and the condition of rule 3 keep every report out of the three slots before a held report slot, so a held report slot always issues a report, unless a walk owns it or the core side has begun a flush (see the report domain reset below). A slot that is not governed and is not one of the two slots of rule 2 follows the base rules of section Issue and ordering. There is no hysteresis: the rule stops in the first slot whose count reads below 96 and starts again in the same way. Report slots are four slots apart, so with descriptors offered in every cycle and the count at 96 or more, reports take exactly one slot in four and descriptors the other three.
 
 .. list-table::
    :header-rows: 1
@@ -609,13 +630,15 @@ A slot that is not governed follows the base rules of section Issue and ordering
    * - Count loaded at edge *m* - 3
      - Slot *m*
    * - 95 or less
-     - Base rules. A report is issued in the earliest slot without a descriptor that the spacing allows.
+     - Base rules, unless slot *m* is one of the two slots of rule 2. A report is issued in the earliest slot without a descriptor that the spacing allows.
    * - 96
      - Governed
    * - 97 or more
      - Governed
 
 For example, with 97 reports counted at edge *m* - 3 and none arriving, report slot *m* issues one. The count at edge *m* + 1 is 96, so slot *m* + 4 is governed and issues another, and the count at edge *m* + 5 is 95, so slot *m* + 8 follows the base rules.
+
+As a second example, let slot *m* - 5 issue a report that leaves C(*m* - 4) at 95, let one more report be counted at edge *m* - 3 and at every fourth edge after it, and let descriptors be offered at every edge except *m* - 2, *m* + 2 and so on. C(*m* - 3) is 96, and slot *m* - 3 holds a descriptor, so report slot *m* is held. Slot *m* - 1 holds no descriptor, and the spacing would allow a report there, but rule 2 keeps it free, so it takes a sweep step or stays idle. No transfer takes place at edge *m* - 1, the descriptor offered there is accepted at edge *m*, and slot *m* issues the head. C(*m* + 1) is 96 again, since the report of slot *m* leaves the count at the edge at which the next one is counted, so every later report slot is held and issues a report in the same way.
 
 The cases where the rule meets another rule are these:
 
@@ -627,20 +650,20 @@ The cases where the rule meets another rule are these:
    * - Lookup latency
      - Every accepted descriptor is issued in the next slot and gives its result word 15 cycles after acceptance, as in the base. The rule only lowers ``desc_ready`` and never delays an accepted descriptor.
    * - Configuration access
-     - An access is a descriptor, so it is never issued in a governed report slot. It waits at the port for that cycle and keeps its place in the slot order. A read of ``STATUS`` or ``STAT_REPORTS`` in a later slot counts the report of a report slot.
-   * - ``CONTROL`` write that starts a clear walk
-     - If the slot after the write's slot is a governed report slot, no descriptor is accepted for it and the walk starts in that slot.
+     - An access is a descriptor, so it is never issued in a held report slot. It waits at the port for that cycle and keeps its place in the slot order. A read of ``STATUS`` or ``STAT_REPORTS`` in a later slot counts the report of a report slot.
+   * - ``CONTROL`` write in slot *w* that starts a clear walk
+     - The walk starts in slot *w* + 1 or *w* + 2 as in section Clear walks. A held report slot *w* + 1 holds no descriptor, so the walk starts there and the report waits until after the walk.
    * - Clear walk or init walk
-     - The walk takes every slot, report slots included, and reports wait in the FIFO. ``desc_ready`` is low during the walk as in the base. It rises after the last step, or one edge later when the slot after next is a governed report slot.
+     - The walk takes every slot, report slots included, and reports wait in the FIFO. ``desc_ready`` is low during the walk as in the base. It rises after the last step, or one edge later when the slot after next is a held report slot. The slot after the last step holds no descriptor, and when the slot after it is a held report slot, rule 2 leaves it a sweep step or nothing.
    * - Sweep
-     - Sweep steps take the slots that hold neither a descriptor nor a report, a governed report slot without a report included. While descriptors are offered in every cycle and the rule governs, the sweep gets no slot, as in the base when descriptors fill every slot, and a period that elapses then counts as an overrun.
+     - Sweep steps take the slots that hold neither a descriptor nor a report, including the slots that rules 1 and 2 keep free of reports. While descriptors are offered in every cycle and the rule governs, the sweep gets no slot, as in the base when descriptors fill every slot, and a period that elapses then counts as an overrun.
    * - Spacing of four slots
-     - The spacing holds in every slot. A report issued in one of the three slots before the first governed report slot, while those slots were not governed, blocks that report slot, which then takes a sweep step or stays idle. Every later report slot can take a report.
-   * - No report waiting in a governed report slot
-     - This happens only while the core side takes part in a flush. ``desc_ready`` is low all the same, and the slot takes a sweep step or stays idle.
+     - The spacing holds in every slot. A report issued under the base rules in slot *m* - 3 leaves report slot *m* to the base rules (rule 3). Every report slot whose ``desc_ready`` falls issues a report.
+   * - No report waiting in a held report slot
+     - This happens only at the start of a flush, in the two slots after the core side has emptied its head register (see the report domain reset below). ``desc_ready`` is low all the same, and the slot takes a sweep step or stays idle.
    * - Core reset while the FIFO holds more than 96 reports
      - ``desc_ready`` falls and every report in the FIFO is dropped, as in section Resets. Slots before the core logic is reset may still issue reports by the rule, and the reset and the init walk clear their effect. The count restarts at 0, and the slot numbering restarts with the init walk.
    * - Report domain reset while the FIFO holds more than 96 reports
-     - ``rpt_ready`` falls and the write side starts a flush, as in section Resets. The core side follows the rule until it sees the flush request. At the next edge it empties its head register and its count reads 0, so at most the three slots after that edge are still governed, and a report slot among them has ``desc_ready`` low and takes a sweep step or stays idle. Which of the FIFO's reports are issued before the flush and which are dropped depends on the phase of the two clocks and is free, as in the base. Lookups and configuration accesses go on in every other slot.
+     - ``rpt_ready`` falls and the write side starts a flush, as in section Resets. The core side follows the rule until it sees the flush request. Let *X* be the next edge, at which it empties its head register, so C(*X*) = 0. Slot *X* and the two slots after it can still be governed. Slot *X* is issued at that edge with the head as it stood, so a held report slot *X* issues the head report, which the flush does not drop. Slots *X* + 1 and *X* + 2 issue no report, and a held report slot among them has ``desc_ready`` low and takes a sweep step or stays idle. Slot *X* + 3 follows the base rules. Which of the FIFO's other reports are issued before the flush and which are dropped depends on the phase of the two clocks and is free, as in the base. Lookups and configuration accesses go on in every other slot.
 
 The report FIFO, ``rpt_ready`` and the flush handshake are the same as in the base.
