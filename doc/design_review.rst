@@ -107,3 +107,58 @@ The plan was reviewed against the requirements before any design work, by workin
      - In the pipeline model, a report during a sweep that raises a counter not yet swept stores min(2U, maximum), so a logical value above half the maximum cannot be held there.
      - Stated in the specification as an exception: such a counter reads at most 32,767 until it is swept. With the first change's limit below 32,768 the case cannot arise unless k is 0.
      - Pipeline model, ``collide`` run
+
+Revision 1
+----------
+
+The specification and the plan of revision 1 were reviewed in the same way, against the requirements alone. Slots and edges are numbered as in the interface specification, section Revision 1, and C(*e*) is the count loaded at edge *e*. Every case below held for the documents as they then stood, and they have been changed as the fix column says. ``limit`` and ``report_slots`` are the testbench runs of revision 1 in the plan, section Revision 1, and the model check is ``make check-model-revision``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 40 30 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-1
+     - serious
+     - The plan loaded the copy of *k* when a ``LIMIT`` write reached P6 but named no source for it, and the only source it named was the register, which a write loads at its P1 edge. A write of *k* = 4, a report and a write of *k* = 12 in three consecutive slots then give the report *k* = 12, so on a counter at 10 a report of 20 writes 30 instead of 15.
+     - The copy loads the write's own data from ``value_stage[5][3:0]``, which carries every operation's value, so no flop is added. The specification states the case of two writes around one report.
+     - ``limit`` run, pipeline model with two writes and the mutation ``COPY_FROM_REGISTER``, model check
+   * - RV-2
+     - minor
+     - With one report counted at every edge 4 *j* + 1 and no descriptor offered at edge 4 *j* + 2, slot 4 *j* + 3 took a report under the base rules, and report slot 4 *j* + 4 lowered ``desc_ready`` but was blocked by the spacing. This repeated in every group of four, and the specification said it could not.
+     - The two slots before a governed report slot issue no report, and a report slot three slots after a report is left to the base rules with ``desc_ready`` up. Every report slot that lowers ``desc_ready`` now issues a report, and the case is worked through in the specification.
+     - ``report_slots`` run, model check (no report slot in 100 lowers ``desc_ready`` without a report, against 98 with the earlier rule)
+   * - RV-3
+     - minor
+     - When slot *w* + 1 after a ``CONTROL`` write held no descriptor and was not a governed report slot, the specification left open whether it took a waiting report or the walk's first step. A lookup after the walk and the rise of ``desc_ready`` differ between the two.
+     - The walk starts in slot *w* + 1 unless a descriptor accepted at edge *w* takes that slot, and then in slot *w* + 2. Slot *w* + 1 never takes a report or a sweep step. This is what the base RTL does.
+     - ``report_slots`` run, with and without a descriptor after the write
+   * - RV-4
+     - minor
+     - In a report domain reset with more than 96 reports, the specification named the three slots after the edge *X* at which the core side empties its head register. That left out slot *X*, which can also be governed, and gave no outcome for a governed report slot there.
+     - Slot *X* and the two slots after it can be governed. A held report slot *X* issues the head, slots *X* + 1 and *X* + 2 issue no report, and slot *X* + 3 follows the base rules.
+     - ``report_slots`` run at several clock phases, model check
+   * - RV-5
+     - minor
+     - The limit cases gave U = L when the earlier update stands above the new limit. For a key that shares only row 0 with a key at 1,000, a report of 5 under L = 15 gives U = 5, not 15.
+     - The case gives U = min(*m* + *w*, L) with the earlier update in *m*, and U = L only when both reports are of one key.
+     - ``limit`` run, model check
+   * - RV-6
+     - minor
+     - Two moved cells per added cell give 260 to 320 in the partition, not up to 300. The top's count was 7,134 in the size table and 7,192 in the section on the number of rows.
+     - Up to 320. Both 2% bounds are taken from ``synth_cells`` of the full sign-off run of the frozen RTL (24,564 and 7,134), the only count now given for the top.
+     - Placement of the revision, moved instances against 491 and 142
+   * - RV-7
+     - minor
+     - The saturation flag formed from ``p5_partial`` is the final minimum at four rows only. At six rows, partials of 100 and 10 with *w* = 5 and *k* = 5 give U = 31 instead of 15.
+     - The plan states that the timing argument holds at four rows only, and the partition of revision 1 refuses any other ``ROWS`` at elaboration.
+     - Elaboration of the revised partition in lint and synthesis
+   * - RV-8
+     - minor
+     - The planned report slot run offered descriptors in every cycle, so no report was ever issued under the base rules and the case of RV-2 was never reached. Several stated outcomes and the two writes of RV-1 had no case.
+     - The plan lists the cases of both runs, with one-cycle gaps in the three slots before a report slot and the sequences of RV-1, RV-3 and RV-4.
+     - ``limit`` and ``report_slots`` runs

@@ -141,7 +141,7 @@ The number of rows per sketch is the partition's parameter ``ROWS``, which the r
 
 Four rows come nearest to the estimate of 22,000 cells per partition, so ``ROWS`` is 4. The engine then holds 35 memories: eight in each partition, two for the report FIFO and one for the tenant table. A row slice costs about 6,000 cells, most of them in the 128-bit word path that carries a sweep step from the read to the write port (DR-6), so six rows would have been 64% over the estimate.
 
-The top's own logic synthesizes to 7,192 cells, of which 1,919 are scan flops and 15 are clock gates, against an estimate of 13,500. It was kept as it is, since no cell is added to reach a size.
+The top's own logic of the frozen RTL synthesizes to 7,134 cells in the full sign-off run, against an estimate of 13,500. It was kept as it is, since no cell is added to reach a size.
 
 Partition floorplan
 -------------------
@@ -211,10 +211,10 @@ Revision 1 adds the update limit and the report slots of the interface specifica
      - ``LIMIT`` register at partition address ``10`` and its read data
      - 4
    * - ``pre_sketch``, ``pre_sketch_centre``
-     - A copy of *k* for the update, loaded when a ``LIMIT`` write reaches P6, with the write's flag carried from P1 to P5. The saturation flag is formed in the P6 cycle and registered, and selects between the sum and L at P7 in place of ``SUM_LIMIT``.
+     - A copy of *k* for the update, loaded at the P6 edge of a ``LIMIT`` write from the write's own data in ``value_stage[5][3:0]``, with the write's flag carried from P1 to P5. The saturation flag is formed in the P6 cycle and registered, and selects between the sum and L at P7 in place of ``SUM_LIMIT``.
      - 4 + 5 + 1
    * - ``pre_issue``
-     - Two-bit slot phase, reset with the core logic. The rule's flag from the occupancy register, delayed by two edges for the report gate, and the ``desc_ready`` term at phase 2.
+     - Two-bit slot phase, reset with the core logic, the rule's flag (count of 96 or more) delayed by one edge, and the report gate registered one edge early. The ``desc_ready`` term at phase 2 and the gate of the slot two before a report slot read the occupancy register directly.
      - 4
    * - ``pre_ingress``, ``wolffish_pre``
      - The new ``desc_ready`` term, and the occupancy wired to ``pre_issue``
@@ -222,7 +222,7 @@ Revision 1 adds the update limit and the report slots of the interface specifica
 
 ``pre_report_read`` and ``pre_config`` do not change, because the rule reads the occupancy register that ``STATUS`` already returns. Each partition instance gains 14 flops, 56 over the four levels, and the top 4, all on ``clk_core``.
 
-The copy of *k* is needed because a report takes its limit at P6 and P7. Taken from the register that reads return, which a write loads one edge after its P0, the limit would also include a write issued up to four slots after the report. Loaded at the write's own P6, the copy reaches every later report and no earlier one, which the pipeline model checks (see Murphi models).
+The copy of *k* is needed because a report takes its limit at P6 and P7. Taken from the register that reads return, which a write loads at its P1 edge, the limit would also include a write issued up to four slots after the report. The copy is loaded at the write's own P6 edge and from the write's own data, which ``value_stage`` carries for every operation, so it needs no flop of its own for the value. It then reaches every later report and no earlier one. Loaded from the register instead, it would take any write issued up to four slots after its own, so a write of *k* = 4, a report and a write of *k* = 12 in three consecutive slots would give the report L = 4,095 instead of 15. The pipeline model checks both (see Murphi models).
 
 Size
 ~~~~
@@ -239,24 +239,40 @@ Size
      - 24,564
      - 491
      - 130 to 160
-     - up to 300
+     - up to 320
    * - ``wolffish_pre``
      - 7,134
      - 142
      - 20 to 30
      - up to 60
 
-The partition's added cells are the 14 flops, a second 17-bit adder and its compare against L in the P6 cycle, the decode of L and the read multiplexer. The top adds the phase counter, the compare with 96 and three gates. Moved cells are estimated at two per added cell for legalization. Instance counts after layout are larger (about 27,700 in the partition and 11,600 at the top), so 2% of the synthesized count is the tighter bound. None of these figures comes from a run yet.
+The partition's added cells are the 14 flops, a second 17-bit adder and its compare against L in the P6 cycle, the decode of L and the read multiplexer. The top adds the phase counter, the compare with 96, the report gate and a few gates. Moved cells are estimated at two per added cell for legalization. The 2% bound is taken from ``synth_cells`` of the full sign-off run of the frozen RTL at each level, the counts in the table. Instance counts after layout are larger (about 27,700 in the partition and 11,600 at the top), so 2% of the synthesized count is the tighter bound. None of the estimates comes from a run yet.
 
 Timing
 ~~~~~~
 
-The partition's worst path runs from ``p6_minimum`` and ``value_stage`` through the P7 adder and the raise compare to a row's ``history_value`` (+18.1 ps at sign-off, SS). A limit compared after that adder would add two or three gate levels, more than that margin. At four rows the P6 cycle holds no logic, since the second minimum level reduces a single partial, so the flag is formed there from ``p5_partial`` and ``value_stage[5]``. The P7 multiplexer then takes a registered select instead of the adder's carry-out, and the worst path does not get longer. At the top, the new ``desc_ready`` term starts at the occupancy register and the phase register, and the report gate should be registered one edge early together with the spacing count, so that ``report_issue`` keeps its depth into the op bus. The top's worst paths are port and partition pin paths (+8.1 ps at sign-off), and the issue stage's hops into the partitions keep at least 360 ps in flat timing. None of the new paths has been timed.
+The partition's worst path runs from ``p6_minimum`` and ``value_stage`` through the P7 adder and the raise compare to a row's ``history_value`` (+18.1 ps at sign-off, SS). A limit compared after that adder would add two or three gate levels, more than that margin. At four rows the P6 cycle holds no logic, since the second minimum level reduces a single partial, so the flag is formed there from ``p5_partial`` and ``value_stage[5]``. The P7 multiplexer then takes a registered select instead of the adder's carry-out, and the worst path does not get longer.
+
+This argument holds at four rows only. With more rows P5 holds more than one partial, and a flag formed from one of them can select L where the true minimum gives a smaller sum (at six rows, partials of 100 and 10 with *w* = 5 and *k* = 5 would give U = 31 instead of 15). The partition of revision 1 must therefore refuse any ``ROWS`` other than 4 at elaboration, and the revision is built and signed off at four rows only.
+
+At the top, the new ``desc_ready`` term starts at the occupancy register, the phase register and the spacing count. The report gate is registered one edge early together with the spacing count, so that ``report_issue`` keeps its depth into the op bus, except for the term of the slot two before a report slot, which needs the count loaded at the edge before its own slot. That term is the phase decode ANDed with the compare on the occupancy register (bits 7, 6 and 5), and it joins ``report_issue`` at its last gate. The top's worst paths are port and partition pin paths (+8.1 ps at sign-off), and the issue stage's hops into the partitions keep at least 360 ps in flat timing. None of the new paths has been timed.
 
 Verification
 ~~~~~~~~~~~~
 
-The reference model covers both revisions and keeps the base by default. Built with ``+define+REVISION_1``, it applies the limit of each level and the register, and gives the slot phase, the occupancy count and the rule for the bench's report arbiter. ``make check-model-revision`` runs it against the cases of the specification. The testbench of revision 1 needs two new runs: the limit, with ``LIMIT`` of every level and its alias, writes of *k* one to seven slots before and after a report on one isolated row, counters above L and the doubled write during a sweep at *k* = 14 and 15, and the report slots, with descriptors offered in every cycle and reports held at counts of 95, 96 and 97, both resets with more than 96 reports in the FIFO, and the check that every result comes 15 cycles after acceptance. The base runs must pass unchanged on the base RTL. The revised netlists are then checked for equivalence with the revised RTL and signed off at both levels.
+The reference model covers both revisions and keeps the base by default. Built with ``+define+REVISION_1``, it applies the limit of each level and the register, and gives the slot phase, the occupancy count and the rule for the bench's report arbiter. ``make check-model-revision`` runs it against the cases of the specification and of its review. The testbench of revision 1 needs two new runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``limit``
+     - ``LIMIT`` of every level and its alias. Writes of *k* one to seven slots before and after a report on one isolated row. A write of *k* = 4, a report of 20 on a counter at 10 and a write of *k* = 12 in three consecutive slots, which must give 15. A report on a key that shares one counter with another key above the new limit. Counters above L, and the doubled write during a sweep at *k* = 14 and 15.
+   * - ``report_slots``
+     - Descriptors offered in every cycle with reports held at counts of 95, 96 and 97. Descriptor streams with a one-cycle gap in each of the three slots before a report slot while the count crosses 96, among them one report counted every four edges with a gap two edges before each report slot. A report issued three slots before a report slot at 96, which leaves ``desc_ready`` up and the slot to the base rules, once with a descriptor and once with a sweep step in it. A ``CONTROL`` write in each of the three slots before a held report slot, a ``CONTROL`` write with no descriptor offered after it, and a clear walk whose slot after next is a held report slot. A configuration access and a ``STATUS`` read in the slots before and after a held report slot. A report domain reset with more than 96 reports at several clock phases, so that the flush edge falls on a held report slot and on each of the two slots before one, and a core reset in the same state. Every run checks ``desc_ready`` low in exactly the held report slots, a report in each of them, and every result 15 cycles after acceptance.
+
+The base runs must pass unchanged on the base RTL. The revised netlists are then checked for equivalence with the revised RTL and signed off at both levels.
 
 Murphi models
 ~~~~~~~~~~~~~
