@@ -222,7 +222,7 @@ Revision 1 adds the update limit and the report slots of the interface specifica
 
 ``pre_report_read`` and ``pre_config`` do not change, because the rule reads the occupancy register that ``STATUS`` already returns. Each partition instance gains 14 flops, 56 over the four levels, and the top 4, all on ``clk_core``.
 
-The copy of *k* is needed because a report takes its limit at P6 and P7. Taken from the register that reads return, which a write loads at its P1 edge, the limit would also include a write issued up to four slots after the report. The copy is loaded at the write's own P6 edge and from the write's own data, which ``value_stage`` carries for every operation, so it needs no flop of its own for the value. It then reaches every later report and no earlier one. Loaded from the register instead, it would take any write issued up to four slots after its own, so a write of *k* = 4, a report and a write of *k* = 12 in three consecutive slots would give the report L = 4,095 instead of 15. The pipeline model checks both (see Murphi models).
+The copy of *k* is needed because a report takes its limit at P6 and P7. Taken from the register that reads return, which a write loads at its P1 edge, the limit would also include a write issued up to four slots after the report. The copy is loaded at the write's own P6 edge and from the write's own data, which ``value_stage`` carries for every operation, so carrying the value to P6 costs no flop. It then reaches every later report and no earlier one. Loaded from the register instead, it would take any write issued up to four slots after its own, so a write of *k* = 4, a report and a write of *k* = 12 in three consecutive slots would give the report L = 4,095 instead of 15. The pipeline model checks both (see Murphi models).
 
 Size
 ~~~~
@@ -277,6 +277,6 @@ The base runs must pass unchanged on the base RTL. The revised netlists are then
 Murphi models
 ~~~~~~~~~~~~~
 
-The pipeline model lets any slot hold a descriptor, a report, a sweep step or a clear step, with reports at least four slots apart. The report slots only narrow which of those sequences occur and keep reports four slots apart, so the model's assumptions still hold for them. The update limit breaks one assumption. The model computes a report from P2 to its write register at issue, because nothing issued later can reach it, but the limit is a register that a later write can change while the report is on its way to P7. The model now has the limit as a register written in a slot, once a run between its two reports, at half the counter maximum like 32,767 at *k* = 15, and compares every report with the slot order. Its mutation ``LIMIT_LATE`` lets a write also govern the reports issued up to four slots before it, as a limit taken from the register itself would, and the model refuses it. The limit is at most half the maximum, so the model also confirms that the 32,767 exception does not arise with a limit written.
+The pipeline model lets any slot hold a descriptor, a report, a sweep step or a clear step, with reports at least four slots apart. The report slots only narrow which of those sequences occur and keep reports four slots apart, so the model's assumptions still hold for them. The update limit breaks one assumption. The model computes a report from P2 to its write register at issue, because nothing issued later can reach it, but the limit is a register that a later write can change while the report is on its way to P7. The model therefore carries every write of *k* down the pipeline with its value, keeps the ``LIMIT`` register and the copy of *k*, and checks in the cycles before a report's P6 and P7 edges that the copy holds *k* of the report's own slot. A run writes *k* twice: to its largest value between the two reports, at half the counter maximum like 32,767 at *k* = 15, and to 1 after the last report while that report and the first write are at most four slots old, which includes a write, a report and a write in three consecutive slots. Two writes before one report, and a second write that governs a later report, are left out to keep the run within five minutes (7,238,302 states in 253 s on four threads in ``make model``). The mutation ``COPY_FROM_REGISTER`` loads the copy from the register, as in RV-1 of the design review, and ``LIMIT_FROM_REGISTER`` lets reports read the register itself. The model refuses both. The limit is at most half the maximum, so the model also confirms that the 32,767 exception does not arise with a limit written.
 
 The FIFO model's core side may issue the head report at any ``clk_core`` edge, which includes every pattern the rule allows. The rule adds no signal across the clock domains and only lowers ``desc_ready``, and the saturation lies inside the partitions, so the FIFO model's assumptions still hold and it needs no change.

@@ -5,6 +5,7 @@ RUMUR := rumur
 CC := cc
 CFLAGS := -O2 -mcx16
 THREADS := 2
+PIPELINE_THREADS := 4
 LIMIT := 300
 
 # Mutations as constant/checked value/mutated value
@@ -14,6 +15,12 @@ PIPELINE_MUTANTS := \
 	EARLY_STEPS/3/2 \
 	LATE_ENTRIES/6/5 \
 	STRICT_SCALE/false/true
+
+# The copy's counterexample lies nine rules deep, past most of the state space, so the
+# limit mutations take the pipeline's thread count to fail within the limit.
+LIMIT_MUTANTS := \
+	COPY_FROM_REGISTER/false/true \
+	LIMIT_FROM_REGISTER/false/true
 
 FIFO_FIXES := \
 	CLEAR_WPTR_WITH_ACK \
@@ -38,9 +45,10 @@ endef
 
 field = $(word $(2),$(subst /, ,$(1)))
 
-$(eval $(call settings,pipeline,pipeline.m,,,,$(THREADS),pass))
+$(eval $(call settings,pipeline,pipeline.m,,,,$(PIPELINE_THREADS),pass))
 $(eval $(call settings,fifo,fifo.m,,,,$(THREADS),pass))
 $(foreach m,$(PIPELINE_MUTANTS),$(eval $(call settings,pipeline_$(call field,$(m),1),pipeline.m,$(call field,$(m),1),$(call field,$(m),2),$(call field,$(m),3),1,fail)))
+$(foreach m,$(LIMIT_MUTANTS),$(eval $(call settings,pipeline_$(call field,$(m),1),pipeline.m,$(call field,$(m),1),$(call field,$(m),2),$(call field,$(m),3),$(PIPELINE_THREADS),fail)))
 $(foreach f,$(FIFO_FIXES),$(eval $(call settings,fifo_without_$(f),fifo.m,$(f),true,false,$(THREADS),fail)))
 
 # Runs share the thread count given above
@@ -93,8 +101,9 @@ results.txt: $(RUNS:%=$(BUILD)/%.result)
 		echo "Murphi model results"; \
 		echo; \
 		echo "Written by make model with $$($(RUMUR) --version), $(CC) $(CFLAGS) and a limit of $(LIMIT) s a run."; \
-		echo "Every run uses $(THREADS) threads, except the pipeline mutations, which use one so that their"; \
-		echo "counterexamples are shortest ones. A mutation must fail. Times are rumur's own."; \
+		echo "Every run uses $(THREADS) threads, except the pipeline and its limit mutations, which use"; \
+		echo "$(PIPELINE_THREADS), and the other pipeline mutations, which use one so that their counterexamples"; \
+		echo "are shortest ones. A mutation must fail. Times are rumur's own."; \
 		echo; \
 		echo "What the models leave out:"; \
 		for source in pipeline.m fifo.m; do \

@@ -2,7 +2,9 @@
 -- Cut to finish in five minutes: at most two reports a run, starting from memories whose
 -- counters all hold one value (0 to 7), and a sweep or clear walk starts only after the
 -- steps of the one before have left the pipeline. The update limit starts at its reset
--- value and is written at most once a run, between the two reports.
+-- value and is written at most twice a run: first to the largest k between the two reports,
+-- then to k = 1 after the last report, while that report and the first write are both at
+-- most four slots old.
 
 const
   WORDS : 2;
@@ -10,10 +12,10 @@ const
   WEIGHT_MAX : 2;
   REPORT_BUDGET : 2;
 
-  -- Update limit of revision 1, 2^k - 1, or COUNT_MAX for k = 0. The write sets the
-  -- largest k, whose limit is half the counter maximum like 32,767 at k = 15.
+  -- Update limit of revision 1, 2^k - 1, or COUNT_MAX for k = 0. The largest k gives
+  -- half the counter maximum, like 32,767 at k = 15.
   EXPONENT_MAX : 2;
-  LIMIT_WRITES : 1;
+  LIMIT_WRITES : 2;
 
   -- Mutations, all off in the checked model
   READ_NEW_WORD : false;
@@ -21,14 +23,17 @@ const
   EARLY_STEPS : 3;
   LATE_ENTRIES : 6;
   STRICT_SCALE : false;
-  -- A limit write also governs the reports issued this many slots before it
-  LIMIT_LATE : 0;
+  -- The copy of k loads the register instead of the write's own data
+  COPY_FROM_REGISTER : false;
+  -- Reports take k from the register instead of the copy
+  LIMIT_FROM_REGISTER : false;
 
   -- Positions after the edge that latches the read address. P0 and P1 only delay an
   -- operation, so it enters here. It meets its forwarding history in the six positions
   -- ahead of it, so history entries 1 to 5 need no registers of their own.
   P2 : 0;
   P3 : 1;
+  P5 : 3;
   P6 : 4;
   WRITE_REG : 5;
   HISTORY_END : 10;
@@ -42,7 +47,7 @@ type
   Weight : 0..WEIGHT_MAX;
   Exponent : 0..EXPONENT_MAX;
   Sum : 0..COUNT_MAX + WEIGHT_MAX;
-  Kind : enum { IDLE, REPORT, SWEEP, CLEAR_STEP };
+  Kind : enum { IDLE, REPORT, SWEEP, CLEAR_STEP, LIMIT_WRITE };
 
   Line : array[Lane] of Count;
   Memory : array[Row] of array[Word] of Line;
@@ -52,6 +57,7 @@ type
     word : array[Row] of Word;
     lane : array[Row] of Lane;
     weight : Weight;
+    exponent : Exponent;
     stamp_active : boolean;
     stamp_next : Swept;
     value : array[Row] of Count;
@@ -75,6 +81,8 @@ var
   clear_next : Word;
   reports_left : 0..REPORT_BUDGET;
   exponent : Exponent;
+  limit_register : Exponent;
+  limit_copy : Exponent;
   limit_writes_left : 0..LIMIT_WRITES;
 
 function Min(a : Count; b : Count) : Count;
@@ -180,9 +188,8 @@ begin
 end;
 
 -- Raise the rows of a report to its update, doubled where unswept (P7)
--- A report takes the limit of the newest write in an earlier slot. The partition gets this
--- from a copy of the register that a write loads at its own P6, which is after the P6 cycle
--- of every earlier report and before that of every later one.
+-- The report takes k of its own slot here. Clock checks that the partition's copy of k
+-- gives that value in the report's flag and limit cycles.
 procedure Raise(var op : Op; e : Exponent);
 var sum : Count;
 begin
@@ -265,11 +272,9 @@ begin
   undefine op.weight;
   undefine op.stamp_active;
   undefine op.stamp_next;
-  if op.kind != REPORT | LIMIT_LATE = 0 then
-    undefine op.read;
-    undefine op.unswept;
-    undefine op.sum;
-  endif;
+  undefine op.read;
+  undefine op.unswept;
+  undefine op.sum;
   if op.kind != REPORT then
     undefine op.lane;
     undefine op.value;
@@ -286,22 +291,80 @@ begin
   end;
 end;
 
+function InFlight(kind : Kind) : boolean;
+begin
+  return exists i : P2..WRITE_REG do pipe[i].kind = kind endexists;
+end;
+
+-- An operation of this kind issued in the last four slots
+function Recent(kind : Kind) : boolean;
+begin
+  return exists i : P2..P5 do pipe[i].kind = kind endexists;
+end;
+
+function LimitSource() : Exponent;
+begin
+  if LIMIT_FROM_REGISTER then
+    return limit_register;
+  endif;
+  return limit_copy;
+end;
+
 -- Advance the real pipeline by one edge
+-- A report forms its saturation flag in the cycle before its P6 edge and selects L in the
+-- cycle before its P7 edge. A write of k loads the copy at its own P6 edge.
 procedure Clock(issued : Op);
 var op : Op;
 begin
   op := pipe[WRITE_REG];
-  if op.kind != IDLE then
+  if op.kind != IDLE & op.kind != LIMIT_WRITE then
     Land(op);
     for r : Row do
       assert mem[r][op.word[r]] = op.want_line[r] "stored word differs from the reference";
     end;
   endif;
 
+  if pipe[P5].kind = REPORT then
+    assert LimitSource() = pipe[P5].exponent "saturation flag formed with k of another slot";
+  endif;
+  if pipe[P6].kind = REPORT then
+    assert LimitSource() = pipe[P6].exponent "limit selected with k of another slot";
+  endif;
+  if pipe[P5].kind = LIMIT_WRITE then
+    if COPY_FROM_REGISTER then
+      limit_copy := limit_register;
+    else
+      limit_copy := pipe[P5].exponent;
+    endif;
+  endif;
+
   for i := WRITE_REG to P2 + 1 by -1 do
     pipe[i] := pipe[i - 1];
   end;
   pipe[P2] := issued;
+
+  -- Drop what the limit check no longer needs
+  if pipe[P6].kind = LIMIT_WRITE then
+    pipe[P6] := Idle();
+  endif;
+  if pipe[WRITE_REG].kind = REPORT then
+    undefine pipe[WRITE_REG].exponent;
+  endif;
+  -- Close the window of the second write
+  if limit_writes_left = LIMIT_WRITES - 1 & !Recent(LIMIT_WRITE) then
+    limit_writes_left := 0;
+  endif;
+
+  if reports_left = 0 & !exists i : P2..P6 do pipe[i].kind = REPORT endexists then
+    undefine limit_register;
+    undefine limit_copy;
+    limit_writes_left := 0;
+    for i := P2 to P6 do
+      if pipe[i].kind = LIMIT_WRITE then
+        pipe[i] := Idle();
+      endif;
+    end;
+  endif;
 end;
 
 procedure Stamp(var op : Op);
@@ -373,11 +436,6 @@ begin
   Clock(op);
 end;
 
-function InFlight(kind : Kind) : boolean;
-begin
-  return exists i : P2..WRITE_REG do pipe[i].kind = kind endexists;
-end;
-
 function ReportAllowed() : boolean;
 begin
   return forall i : P2..P2 + 2 do pipe[i].kind != REPORT endforall;
@@ -405,6 +463,11 @@ ruleset start : Count do
     undefine clear_next;
     reports_left := REPORT_BUDGET;
     exponent := 0;
+    limit_register := 0;
+    limit_copy := 0;
+    if !COPY_FROM_REGISTER & !LIMIT_FROM_REGISTER then
+      undefine limit_register;
+    endif;
     limit_writes_left := LIMIT_WRITES;
   end;
 end;
@@ -460,6 +523,7 @@ ruleset wa : Word; la : Lane; wb : Word; lb : Lane; weight : Weight do
     op.kind := REPORT;
     Hash(op, wa, la, wb, lb);
     op.weight := weight;
+    op.exponent := exponent;
     Stamp(op);
     Pass(op);
     reports_left := reports_left - 1;
@@ -487,31 +551,38 @@ ruleset wa : Word; la : Lane; wb : Word; lb : Lane; weight : Weight do
       endif;
       op.want_line[r] := physical[r][w];
     end;
-    Clock(op);
 
-    -- Forget the limit once no report is left to take it
+    -- Forget k of the slot order once no report is left to take it
     if reports_left = 0 then
-      exponent := 0;
-      limit_writes_left := 0;
+      undefine exponent;
     endif;
+    Clock(op);
   end;
 end;
 
 -- Write the update limit in a descriptor slot
+-- The register takes the write at its P1 edge, one edge before the write enters the model at
+-- P2, so it is loaded ahead of this slot's Clock.
 rule "limit write"
-  !clear_active & limit_writes_left > 0 & reports_left > 0 & reports_left < REPORT_BUDGET
+  !clear_active & limit_writes_left > 0
+  & (limit_writes_left = LIMIT_WRITES -> reports_left > 0 & reports_left < REPORT_BUDGET)
+  & (limit_writes_left < LIMIT_WRITES -> reports_left = 0 & Recent(REPORT))
 ==>
+var op : Op;
 begin
-  exponent := EXPONENT_MAX;
+  op := Idle();
+  op.kind := LIMIT_WRITE;
+  if limit_writes_left = LIMIT_WRITES then
+    op.exponent := EXPONENT_MAX;
+    exponent := EXPONENT_MAX;
+  else
+    op.exponent := 1;
+  endif;
+  if COPY_FROM_REGISTER | LIMIT_FROM_REGISTER then
+    limit_register := op.exponent;
+  endif;
   limit_writes_left := limit_writes_left - 1;
-
-  -- Let the write reach reports already issued, as a limit taken too late would
-  for i := P2 to WRITE_REG do
-    if i < P2 + LIMIT_LATE & pipe[i].kind = REPORT then
-      Raise(pipe[i], exponent);
-    endif;
-  end;
-  Clock(Idle());
+  Clock(op);
 end;
 
 rule "sweep start"
