@@ -119,15 +119,26 @@ pre_sketch-grt:
 	$(PRE_ORFS) do-grt
 
 # Detailed routing starts from the saved global route
+# The router's own database is kept as 5_2_route_drt.odb, and the repair on
+# its wires always starts from it.
 pre_sketch-route: PRE_NUM_CORES := 8
 pre_sketch-route:
-	$(PRE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PRE_ORFS) do-5_2_route
+	cp $(PRE_RESULTS)/5_2_route.odb $(PRE_RESULTS)/5_2_route_drt.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pre_sketch-eco-route
+
+# Repair on the extracted wires, route the changed nets, fill
+pre_sketch-eco-route: PRE_NUM_CORES := 8
+pre_sketch-eco-route:
+	test -f $(PRE_RESULTS)/5_2_route_drt.odb
+	$(call PRE_ORFS_RUN,eco_repair,5_2_route_eco)
+	$(PRE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 pre_sketch-final: PRE_NUM_CORES := 8
 pre_sketch-final:
 	$(PRE_ORFS) do-finish do-gds
 
-.PHONY: pre_sketch-cts pre_sketch-grt pre_sketch-route pre_sketch-final
+.PHONY: pre_sketch-cts pre_sketch-grt pre_sketch-route pre_sketch-eco-route pre_sketch-final
 
 # Abstract and timing views for the top
 # Each corner is written in a session of its own. The newest database is used

@@ -8,6 +8,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
+# Keep the flow's cell list
+# A script run by the flow's run target gets no set_dont_use, so repair
+# would take the weak *xp* hold cells that every stage before it refused.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Targets in ps
+set setup_margin [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] ? $::env(ECO_SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_SLACK_MARGIN)] ? $::env(ECO_HOLD_SLACK_MARGIN) : 0}]
+puts "eco: targets setup $setup_margin ps, hold $hold_margin ps"
+
 # Extract a routed database and read the result into every corner
 # Extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the database that it reads, and the wires must
@@ -24,7 +34,7 @@ proc extract_all {stem} {
   }
 }
 
-# Report slack and limit violations of the routed wires, and return them
+# Report slack, limit violations and the slew nearest its limit
 proc report_routed {label} {
   set figures {}
   foreach corner $::env(CORNERS) {
@@ -43,10 +53,13 @@ proc report_routed {label} {
     incr violations $count
   }
   dict set figures violations $violations
+  set slew [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]
+  puts [format "eco: %s slew nearest its limit %.1f ps" $label $slew]
   return $figures
 }
 
-# Record each net's pins, to find the nets that repair changes
+# Record each net's pins with their cells and places
+# A resized cell has pins of another shape, so its master counts too.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -55,8 +68,9 @@ proc net_pins {} {
     }
     set names {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend names [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@$x,$y
     }
     foreach bterm [$net getBTerms] {
       lappend names [$bterm getName]
@@ -70,41 +84,76 @@ extract_all 5_2_route_drt
 set before_figures [report_routed before]
 report_check_types -max_slew -max_capacitance -violators
 
-# Keep the router's database when nothing fails
+# Keep the router's database when every target is met
 set failing [expr {[dict get $before_figures violations] > 0}]
-dict for {key slack} $before_figures {
-  if {$key ne "violations" && $slack < 0} {
+foreach corner $::env(CORNERS) {
+  if {[dict get $before_figures $corner,max] < $setup_margin ||
+      [dict get $before_figures $corner,min] < $hold_margin} {
     set failing 1
   }
 }
 if {!$failing} {
   file copy -force $results/5_2_route_drt.odb $results/5_2_route.odb
-  puts "eco: no limit violation and no negative slack, the router's database is kept as 5_2_route.odb"
+  puts "eco: every target met, the router's database is kept as 5_2_route.odb"
   exit
 }
 
-# Repair slew, capacitance and setup on the extracted wires
-# The resizer estimates the wires that it adds from placement. The margins are
-# the flow's, so the repair aims as far inside the limits as the routed stages
-# did. Hold is left as routed. A first trial that also repaired hold to the
-# flow's margin routed about a thousand nets again, and left setup at -129.5 ps
-# and slews up to 746 ps on the top.
-set before [net_pins]
+# Repair slew, capacitance, setup and hold on the extracted wires
+# Each net keeps its extracted parasitics until repair changes it, and
+# repair_timing estimates the changed net from its incremental global route.
+# It does so only while every net is routed, and the nets that repair_design
+# adds are not, so the source is set by hand. Without it every new net was
+# timed with no wire at all (EST-0027). repair_design itself can only time
+# its new wires so, and runs only when the extracted wires break a limit.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [net_pins]
 global_route -start_incremental
-repair_design_helper
-set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin -verbose
+if {[dict get $before_figures violations] > 0} {
+  repair_design_helper
+}
+est::set_parasitics_src detailed_routing
+repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Legalize the new and resized cells alone
+# Every cell that repair left as it was is locked, so that no routed cell
+# moves and no wire of an unchanged net has to be taken up. A new cell keeps
+# a free site on each side, since one that abutted a flop left its scan input
+# without a pin access point (DRT-1231).
+set locked {}
+set added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $added] cells added, $resized resized or moved"
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take up the wires of every net whose pins were added, removed or moved
-set after [net_pins]
+set pins_after [net_pins]
 set changed 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
     incr changed
   }
@@ -114,27 +163,88 @@ global_route -end_incremental
 global_connect
 
 # Route the changed nets
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+set drc_report $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt
+set route_args {}
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# Clear the tree's non-default rule while the router runs
+# From a routed database the router took the double-spaced clock nets for
+# too close to the rails, and routed 48 of the 56 again, none of them changed
+# by repair, into 132 spacing violations that it could not clear. Sign-off
+# holds these nets to the LEF's spacing. The rule is set back afterwards.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
 }
+
+# The router can stop with DRT-1231 on an untouched pin that lost its access
+# beside a new cell. The wires of that pin's cell are then taken up too, and
+# the route runs again, at most three times in all.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -output_drc $drc_report {*}$route_args -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$stopped} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || $pins eq ""} {
+    error "eco: detailed_route stopped: $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $pin has no access point, [$net getName] is taken up"
+      }
+    }
+  }
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+set report [open $drc_report]
+set markers [regexp -all {violation type:} [read $report]]
+close $report
+set routed [design_is_routed]
+puts "eco: the router left $markers violations, every net routed: $routed"
 orfs_write_db $results/5_2_route_eco.odb
 
 # Time the repaired wires
 extract_all 5_2_route_eco
 set after_figures [report_routed after]
 report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5
 
 # Keep the repair only where it helps
-# It must leave fewer limit violations, and no slack below both zero and the
-# routed figure.
-set better [expr {[dict get $after_figures violations] < [dict get $before_figures violations]}]
-dict for {key slack} $after_figures {
-  if {$key ne "violations" && $slack < 0 && $slack < [dict get $before_figures $key]} {
-    set better 0
+# It must route clean, add no limit violation, and leave no slack below both
+# its target and the routed figure. It must also have mended something: a
+# limit violation, or a slack that was short of its target.
+set better [expr {$markers == 0 && $routed &&
+  [dict get $after_figures violations] <= [dict get $before_figures violations]}]
+set mended [expr {[dict get $after_figures violations] < [dict get $before_figures violations]}]
+foreach corner $::env(CORNERS) {
+  foreach {side target} [list max $setup_margin min $hold_margin] {
+    set before [dict get $before_figures $corner,$side]
+    set after [dict get $after_figures $corner,$side]
+    if {$after < $target && $after < $before} {
+      set better 0
+    }
+    if {$before < $target && $after > $before} {
+      set mended 1
+    }
   }
 }
-if {$better} {
+if {$better && $mended} {
   file copy -force $results/5_2_route_eco.odb $results/5_2_route.odb
   puts "eco: the repaired database is kept as 5_2_route.odb"
 } else {

@@ -84,5 +84,12 @@ export PRE_MEMORY_CLOCK_LEAD_PS = 60
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Repair on the routed wires
+# Sign-off must see at least +5 ps of hold at FF and +10 ps of setup. The
+# repair timed the extracted wires within 0.1 ps of sign-off, and 2 ps of the
+# hold target cover the wires that it routes anew.
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 7
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(PRE_SKETCH_DIR)/final_report.tcl
