@@ -166,3 +166,35 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - 0
      - 0
      - 54,696
+   * - wolffish_pre repair stage's first form with hold repair to 16 ps, reproduced (``eco_repair.rst``)
+     - 5_2_route
+     - +2.4
+     - not measured
+     - +7.4 (141 hold buffers)
+     - not measured
+     - 95
+     - not measured
+   * - pre_sketch first repair on the routed wires, set aside (``eco_repair.rst``)
+     - 5_2_route
+     - +18.1
+     - not measured
+     - +7.1 (23 hold buffers)
+     - not measured
+     - 132
+     - not measured
+   * - pre_sketch repair on the routed wires to 7 ps of hold, kept (``eco_repair.rst``)
+     - 6_final
+     - +18.1 (sign-off)
+     - 0
+     - +7.1 (sign-off, 23 hold buffers)
+     - not measured
+     - 0
+     - 6,225
+   * - wolffish_pre fixed repair stage with hold repair to 16 ps (``eco_repair.rst``)
+     - 5_2_route
+     - +2.6
+     - not measured
+     - +15.9 (137 hold buffers)
+     - not measured
+     - 0
+     - not measured

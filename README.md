@@ -45,7 +45,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make signoff` | Both levels from a clean checkout to GDS, the full `signoff run` of each, and the project's own checks. It runs outside CI. Its one run from a clean checkout took 1 h 40 min and failed on two faults since fixed (`runs/wolffish_pre_rebuild.rst`). |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
-| `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before |
+| `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
 
