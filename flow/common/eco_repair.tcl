@@ -183,8 +183,8 @@ foreach net [$block getNets] {
   }
 }
 
-# The router can stop with DRT-1231 on an untouched pin that lost its access
-# beside a new cell. The wires of that pin's cell are then taken up too, and
+# The router can stop with DRT-1231 on a pin that lost its access point
+# beside a new cell. The wires of that pin's cell are then taken up, and
 # the route runs again, at most three times in all.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
