@@ -47,7 +47,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
-| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
+| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with fill. `-eco-route` runs the repair on the extracted wires from the router's database, which the top's base flow leaves out because it never acted there (`runs/eco_repair.rst`). |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
