@@ -139,7 +139,30 @@ Margins at their cause
 
 The project's plan margin at the start of the functional changes is +10 ps of setup and +5 ps of hold in flat timing.
 
-**Scan ends of the partitions.** Both thin setup margins end at a partition chain. ``scan_in[57]`` is chain 9 of ``u_sketch_l3``, whose first flop (row 0 ``p7_counter[7]``) stood 58.5 um from its pin inside the partition, and ``scan_out[51]`` is chain 3, whose last flop (row 0 ``p5_write_kind[0]``) stood 67.3 um from its pin. The partition's 16 chains ran in strips across its whole width, and its pins sit in one cluster at the east end of its south edge, so the western strips' ends were up to 101.6 um from their pins. That wire lay on the path from the top's west edge to the partition, and on the path from the partition to the top's east edge. The fix is in the chain order: the partition's chains are now stitched after global placement, once the pins are placed, and each chain begins and ends at the free flop nearest its own two ports. The rest of each chain takes a sector of flops around the pin cluster. Placed with this change (``flow/common/scan_stitch.tcl``), the 32 chain ends of the partition lie 1.7 to 5.6 um from their pins, against 3.7 to 101.6 um before, and the scan nets' total length fell from 43,639 to 32,636 um (half-perimeter, at ``3_place``). Its effect on timing is the subject of the next full run.
+**Scan ends of the partitions.** Both thin setup margins end at a partition chain. ``scan_in[57]`` is chain 9 of ``u_sketch_l3``, whose first flop (row 0 ``p7_counter[7]``) stood 58.5 um from its pin inside the partition, and ``scan_out[51]`` is chain 3, whose last flop (row 0 ``p5_write_kind[0]``) stood 67.3 um from its pin. The partition's 16 chains ran in strips across its whole width, and its pins sit in one cluster at the east end of its south edge, so the western strips' ends were up to 101.6 um from their pins. That wire lay on the path from the top's west edge to the partition, and on the path from the partition to the top's east edge.
+
+A trial changed the chain order in ``flow/common/scan_stitch.tcl`` and ran from a clean clone as far as the top's routing: the partition's chains were stitched after global placement, once the pins were placed, each chain beginning and ending at the free flop nearest its own two ports, with the rest of it in a sector of flops around the pin cluster. The 32 chain ends then lay 1.7 to 5.6 um from their pins, against 3.7 to 101.6 um, and the scan nets' half-perimeter length at ``3_place`` fell from 43,639 to 32,636 um. The timing did not follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, ps)
+     - Strips (``04ab5c9``)
+     - Ends at the ports
+   * - Partition setup, SS, final report
+     - +18.1
+     - +13.9
+   * - Partition hold, FF, final report
+     - +2.6
+     - +3.0
+   * - Top setup, SS, routed, before repair
+     - +2.1 (``scan_out[51]``)
+     - +3.3 (``u_sketch_l3/scan_in[4]``)
+   * - Top hold, FF, routed, before repair
+     - +6.4
+     - +1.1
+
+The top's repair runs with a setup margin of 0, so it stops at whichever scan end is worst as soon as that end is met, and the top's scan ends stay a few ps above zero however the partition's share of the wire changes. The cause of the thin margin is that repair setting, not the chain order, and the trial was stopped after the top's routing and not kept. The top now repairs to a setup margin of 10 ps (``SETUP_SLACK_MARGIN``), which a run from the routed partition of this record tests (``runs/wolffish_pre_margin.rst``).
 
 **Hold at the partition's memories.** The partition's worst hold at FF, +2.6 ps, is a path from a row register to a row memory's write data, and every one of the partition's hold-critical paths ends at a memory input, which needs 50 ps of hold. The plan clocks each memory 60 ps ahead of its row's registers so that the tree meets that hold. Read from the routed partition at SS, the memories lead their rows by 5.5 to 44.6 ps, and memory B of row 3 lags by 18.8 ps. The tree script predicts a memory's arrival as its tap's arrival plus 25 ps and 1 ps/um, but the free tree has no tap within 30 um of the memories, and the buffer placed at the memory loads its tap with 40 to 93 um of wire, so the prediction was 5 to 80 ps early. A trial that timed the built buffers and moved each memory to another tap, with the buffer beside the tap, brought the predicted arrivals within 10 ps of target, but the arrivals at the memories' pins were still up to 65 ps late, and hold repair after the tree then needed 2,972 buffers instead of 2,301 (worst hold before repair -63.3 ps against -34.8 ps). It was not kept. A memory clock that meets the plan needs its own early branch from the root towards the memory bank, which is left open; the hold margin is meanwhile taken to the plan margin by repair on the extracted wires after routing (``eco_repair.rst``).
 
