@@ -1,5 +1,5 @@
 diff --git a/rtl/pre_ingress.sv b/rtl/pre_ingress.sv
-index ab75aa2..54a4088 100644
+index ab75aa2..48663ae 100644
 --- a/rtl/pre_ingress.sv
 +++ b/rtl/pre_ingress.sv
 @@ -5,6 +5,7 @@ module pre_ingress (
@@ -15,8 +15,8 @@ index ab75aa2..54a4088 100644
    // It is low from the synchronized reset on, through the delayed core reset
    // and through every walk, so no descriptor is accepted that the logic
 -  // behind it would lose.
-+  // behind it would lose. It is also low for one cycle ahead of a report slot
-+  // that the FIFO claims.
++  // behind it would lose. It is also low for the cycle
++  // before a held report slot.
    always_ff @(posedge clk) begin
 -    desc_ready <= ~reset_sync & ~reset & ~walk_busy_next;
 +    desc_ready <= ~reset_sync & ~reset & ~walk_busy_next & ~report_hold;
@@ -24,7 +24,7 @@ index ab75aa2..54a4088 100644
  
    // Register the accepted descriptor
 diff --git a/rtl/pre_issue.sv b/rtl/pre_issue.sv
-index 0bb6995..29ca53e 100644
+index 0bb6995..cb1d53c 100644
 --- a/rtl/pre_issue.sv
 +++ b/rtl/pre_issue.sv
 @@ -9,9 +9,11 @@ module pre_issue (
@@ -48,27 +48,28 @@ index 0bb6995..29ca53e 100644
    // Key masks of levels 3 to 0, flat because Icarus takes no packed array
    // parameters
    localparam logic [255:0] MASK_IPV4 = {
-@@ -81,6 +85,10 @@ module pre_issue (
+@@ -81,6 +85,11 @@ module pre_issue (
    logic        walk_last;
  
    logic [1:0]  report_gap;
 +  logic [1:0]  slot_phase;
 +  logic        occupancy_high;
++  logic        report_ahead;
 +  logic        next_governed;
 +  logic        report_open;
  
    logic [31:0] period_cycle;
    logic        period_elapsed;
-@@ -118,7 +126,7 @@ module pre_issue (
+@@ -118,7 +127,7 @@ module pre_issue (
    assign walk_step = walk_busy & ~held_valid;
    assign walk_last = walk_step & (walk_count == (walk_init ? 8'd255 : 8'd127));
    assign walk_busy_next = clear_start | (walk_busy & ~walk_last);
 -  assign report_issue = ~held_valid & ~walk_busy & head_valid & (report_gap == 2'd0);
-+  assign report_issue = ~held_valid & ~walk_busy & head_valid & report_open;
++  assign report_issue = ~held_valid & ~walk_busy & head_valid & report_open & ~report_ahead;
    assign sweep_step = ~held_valid & ~walk_busy & ~report_issue & (sweep_running | sweep_waiting);
  
    // Walk the sketch words, and the tenant entries after a reset
-@@ -148,6 +156,35 @@ module pre_issue (
+@@ -148,6 +157,39 @@ module pre_issue (
      end
    end
  
@@ -84,20 +85,24 @@ index 0bb6995..29ca53e 100644
 +  end
 +
 +  // Keep report slots free while the FIFO is nearly full
-+  // The occupancy loaded three edges ahead of a slot decides it. The hold
-+  // lowers desc_ready for the edge before a report slot, and the report gate
-+  // is registered a cycle early with the spacing, which keeps report_issue as
-+  // shallow as the spacing compare alone.
++  // In the cycle at phase 2, occupancy_high governs the report slot two slots
++  // on. That slot and the one before it may not report, and desc_ready falls
++  // for it unless the current spacing already rules out its report.
 +  assign occupancy_high = (occupancy >= RULE_OCCUPANCY);
-+  assign report_hold = occupancy_high & (slot_phase == 2'd2);
++  assign report_ahead = occupancy_high & (slot_phase == 2'd2);
++  assign report_hold = report_ahead & (report_gap != 2'd3);
 +
++  // Register the report gate a slot early
++  // report_ahead also enters report_issue directly, because the count that
++  // decides the slot two before a report slot is loaded only at the edge
++  // before it.
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      next_governed <= 1'b0;
 +      report_open <= 1'b1;
 +    end else begin
 +      next_governed <= occupancy_high;
-+      report_open <= ~report_issue & ~report_gap[1] & ~(next_governed & (slot_phase != 2'd3));
++      report_open <= ~report_issue & ~report_gap[1] & ~(next_governed & (slot_phase != 2'd3)) & ~report_ahead;
 +    end
 +  end
 +

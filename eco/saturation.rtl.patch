@@ -1,8 +1,22 @@
 diff --git a/rtl/pre_sketch.sv b/rtl/pre_sketch.sv
-index 712bb53..e0b7836 100644
+index 712bb53..40b7d05 100644
 --- a/rtl/pre_sketch.sv
 +++ b/rtl/pre_sketch.sv
-@@ -60,6 +60,7 @@ module pre_sketch #(
+@@ -40,6 +40,13 @@ module pre_sketch #(
+     16'h6F63, 16'h0589, 16'hC867, 16'hA097, 16'h8BB7, 16'h3D65, 16'h1021, 16'h8005
+   };
+ 
++  // Refuse any row count but four
++  // The saturation flag is formed from a single P5 partial, which is the
++  // minimum of the key only when four rows give one partial.
++  if (ROWS != 4) begin : gen_rows_check
++    $fatal(1, "pre_sketch supports ROWS = 4 only");
++  end
++
+   logic        input_reset;
+   logic        reset_delayed;
+   logic        reset;
+@@ -60,6 +67,7 @@ module pre_sketch #(
    logic        p0_register_read;
  
    logic [ROWS-1:0][15:0] seed;
@@ -10,7 +24,7 @@ index 712bb53..e0b7836 100644
    logic [15:0]           read_data;
  
    logic        p1_lookup;
-@@ -122,18 +123,19 @@ module pre_sketch #(
+@@ -122,18 +130,19 @@ module pre_sketch #(
    assign p0_register_write = p0_valid & (p0_kind == OP_WRITE);
    assign p0_register_read = p0_valid & (p0_kind == OP_READ);
  
@@ -39,7 +53,7 @@ index 712bb53..e0b7836 100644
    );
  
    // Build an index unit and a slice for every row
-@@ -176,6 +178,7 @@ module pre_sketch #(
+@@ -176,6 +185,7 @@ module pre_sketch #(
      .p0_lookup         (p0_lookup),
      .p0_write_kind     (p0_write_kind),
      .p0_read           (p0_register_read),
