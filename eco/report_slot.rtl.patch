@@ -1,5 +1,5 @@
 diff --git a/rtl/pre_ingress.sv b/rtl/pre_ingress.sv
-index ab75aa2..48663ae 100644
+index ab75aa2..4d883c9 100644
 --- a/rtl/pre_ingress.sv
 +++ b/rtl/pre_ingress.sv
 @@ -5,6 +5,7 @@ module pre_ingress (
@@ -15,8 +15,8 @@ index ab75aa2..48663ae 100644
    // It is low from the synchronized reset on, through the delayed core reset
    // and through every walk, so no descriptor is accepted that the logic
 -  // behind it would lose.
-+  // behind it would lose. It is also low for the cycle
-+  // before a held report slot.
++  // behind it would lose. It is also low for the cycle before a held report
++  // slot.
    always_ff @(posedge clk) begin
 -    desc_ready <= ~reset_sync & ~reset & ~walk_busy_next;
 +    desc_ready <= ~reset_sync & ~reset & ~walk_busy_next & ~report_hold;
@@ -24,7 +24,7 @@ index ab75aa2..48663ae 100644
  
    // Register the accepted descriptor
 diff --git a/rtl/pre_issue.sv b/rtl/pre_issue.sv
-index 0bb6995..cb1d53c 100644
+index 0bb6995..9cfae0c 100644
 --- a/rtl/pre_issue.sv
 +++ b/rtl/pre_issue.sv
 @@ -9,9 +9,11 @@ module pre_issue (
@@ -69,7 +69,7 @@ index 0bb6995..cb1d53c 100644
    assign sweep_step = ~held_valid & ~walk_busy & ~report_issue & (sweep_running | sweep_waiting);
  
    // Walk the sketch words, and the tenant entries after a reset
-@@ -148,6 +157,39 @@ module pre_issue (
+@@ -148,6 +157,40 @@ module pre_issue (
      end
    end
  
@@ -85,9 +85,10 @@ index 0bb6995..cb1d53c 100644
 +  end
 +
 +  // Keep report slots free while the FIFO is nearly full
-+  // In the cycle at phase 2, occupancy_high governs the report slot two slots
-+  // on. That slot and the one before it may not report, and desc_ready falls
-+  // for it unless the current spacing already rules out its report.
++  // At phase 2 the count just loaded governs the report slot two slots on.
++  // Neither this slot nor the next may report then, and desc_ready falls for
++  // that report slot unless the slot before this one reported, because the
++  // spacing keeps the report out of it anyway.
 +  assign occupancy_high = (occupancy >= RULE_OCCUPANCY);
 +  assign report_ahead = occupancy_high & (slot_phase == 2'd2);
 +  assign report_hold = report_ahead & (report_gap != 2'd3);
