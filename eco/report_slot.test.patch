@@ -19,7 +19,7 @@ index 49d04ce..3a4d7d8 100644
 -plusargs = ["+test=limit"]
 +plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 diff --git a/tb/pre_tb_engine.svh b/tb/pre_tb_engine.svh
-index a37438f..62ec383 100644
+index a37438f..df415b8 100644
 --- a/tb/pre_tb_engine.svh
 +++ b/tb/pre_tb_engine.svh
 @@ -26,6 +26,7 @@
@@ -55,19 +55,21 @@ index a37438f..62ec383 100644
        fail($sformatf("rpt_ready is %b at report edge %0d, %s", bus.rpt_ready, rpt_edges, rpt_low_reason));
 +    if (drop_at_rise && bus.rpt_ready === 1'b1 && bus.rst_rpt_n === 1'b1) begin
 +      skip_dropped(LATE);
-+      drop_unissued(arbiter_head[LATE]);
++      drop_unissued(arbiter_head[LATE], 1);
 +      kept_from = report_log.size();
 +      drop_at_rise = 0;
-+      rpt_flush_window = 0;
++      close_flush_window();
 +    end
      if (bus.rpt_ready === 1'b1 && !rpt_seen_high) rpt_rise_edges = rpt_edges;
      if (bus.rpt_ready === 1'b1) rpt_seen_high = 1;
      if (rpt_rise_by >= 0 && rpt_edges > rpt_rise_by && !rpt_seen_high) begin
-@@ -186,6 +199,7 @@
+@@ -185,7 +198,8 @@
+ 
      // Drop every earlier report at the first rise after the last reset
      if (bus.rpt_ready === 1'b1 && !flush_was_high && flush_pending && !pins_low) begin
-       drop_unissued(flush_log_start);
-+      rpt_flush_window = 0;
+-      drop_unissued(flush_log_start);
++      drop_unissued(flush_log_start, 1);
++      close_flush_window();
        flush_pending = 0;
        flush_risen = 1;
        phase($sformatf("rpt_ready rose at report edge %0d, %0d reports of the case dropped", rpt_edges, report_log.size() - flush_log_start));
@@ -79,15 +81,24 @@ index a37438f..62ec383 100644
      end
    endfunction
  
-@@ -230,6 +245,7 @@
+@@ -228,8 +243,15 @@
+   endfunction
+ 
    // Drop every report not yet issued, as a reset of either domain does
-   function void drop_unissued(int from);
+-  function void drop_unissued(int from);
++  // The edge at which a report flush empties the head register is not seen
++  // at the ports. The views take the rise of rpt_ready as that edge, so the
++  // counts before it stand for the three slots after it.
++  function void drop_unissued(int from, bit report_domain = 0);
      for (int number = from; number < report_log.size(); number++) report_log[number].dropped = 1;
-+    for (int which = 0; which < 2; which++) rule_view[which].fifo_flush();
++    for (int which = 0; which < 2; which++) begin
++      if (report_domain) rule_view[which].fifo_flush_at(edges);
++      else rule_view[which].fifo_flush();
++    end
    endfunction
  
    // Early and late bounds of the report arbiter
-@@ -248,10 +264,11 @@
+@@ -248,10 +270,11 @@
      skip_dropped(which);
      if (slot <= arbiter_owned[which]) return 0;
      if (arbiter_head[which] >= report_log.size()) return 0;
@@ -100,7 +111,7 @@ index a37438f..62ec383 100644
      return 1;
    endfunction
  
-@@ -271,12 +288,57 @@
+@@ -271,12 +294,68 @@
  
    function void apply_next();
      while (applied < report_log.size() && report_log[applied].dropped) applied++;
@@ -117,6 +128,17 @@ index a37438f..62ec383 100644
 +  // ports do not show. It is applied once a STAT_REPORTS read tells.
 +  int provisional = -1;
 +  bit rpt_flush_window = 0;
++  longint rpt_flush_until = -1;
++
++  // Keep the rule checks loose for the three slots that the old counts still govern
++  function void close_flush_window();
++    rpt_flush_window = 0;
++    rpt_flush_until = edges + 3;
++  endfunction
++
++  function bit flush_window();
++    return rpt_flush_window || edges <= rpt_flush_until;
++  endfunction
 +  bit drop_at_rise = 0;
 +  longint closed_slots = 0;
 +  longint closed_first = -1;
@@ -158,7 +180,7 @@ index a37438f..62ec383 100644
    // Reports the core has issued, counted as STAT_REPORTS does
    int issued_base = 0;
    int applied_base = 0;
-@@ -479,28 +541,51 @@
+@@ -479,28 +558,51 @@
      return 12'h800 | 12'(level << 8) | 12'(register_number);
    endfunction
  
@@ -175,7 +197,7 @@ index a37438f..62ec383 100644
 -      if (slot >= report_log[number].seen + 8) count++;
 -    end
 +    count = rule_view[EARLY].occupancy(slot, 0);
-+    if (rpt_flush_window || count != rule_view[LATE].occupancy(slot, 1)) return -1;
++    if (flush_window() || count != rule_view[LATE].occupancy(slot, 1)) return -1;
      return count;
    endfunction
  
@@ -221,7 +243,7 @@ index a37438f..62ec383 100644
      if (item.high > item.low + 7) begin
        fail("bench: more than eight reports may or may not precede a lookup");
        item.high = item.low + 7;
-@@ -530,6 +615,7 @@
+@@ -530,6 +632,7 @@
      errors_before = live.config_errors;
      if (check_mode == MODE_STRICT) begin
        entry.word = live.descriptor(data);
@@ -229,7 +251,7 @@ index a37438f..62ec383 100644
      end else if (kind == KIND_LOOKUP) begin
        live.stat[STAT_LOOKUPS]++;
        entry.word = lookup_word(0, data[92:85], data[83:64]);
-@@ -545,7 +631,7 @@
+@@ -545,7 +648,7 @@
        if (kind == KIND_READ && address >= ADDR_STAT_LOOKUPS && address < 12'h41A) begin
          if (check_mode == MODE_FORMAT) entry.mask[15:0] = 0;
          if (check_mode == MODE_WINDOW && address == ADDR_STAT_REPORTS) begin
@@ -238,27 +260,23 @@ index a37438f..62ec383 100644
                     ready: 0, skip: 0};
            entry.kind = CHECK_ANCHOR;
            entry.event_number = add_event(item);
-@@ -596,7 +682,18 @@
+@@ -596,7 +699,14 @@
        content = SLOT_WALK;
        return;
      end
 -    if (walk_request >= 0 && slot == walk_request + 1 && !accepted) fail("bench: no descriptor right after the clear command");
 +    trim_views(slot);
 +
-+    // Start the walk at once when the slot after the clear command is a governed report slot
++    // Start the walk in the slot after the clear command unless a descriptor holds it
 +    if (walk_request >= 0 && slot == walk_request + 1 && !accepted) begin
-+      if (rule_closes(slot)) begin
-+        start_walk(slot + 127);
-+        content = SLOT_WALK;
-+        return;
-+      end
-+      if (rule_may_close(slot)) fail($sformatf("bench: slot %0d may or may not start the clear walk", slot));
-+      else fail("bench: no descriptor right after the clear command");
++      start_walk(slot + 127);
++      content = SLOT_WALK;
++      return;
 +    end
      if (accepted) begin
        content = SLOT_DESCRIPTOR;
        descriptors_accepted++;
-@@ -611,18 +708,21 @@
+@@ -611,18 +721,21 @@
        if (check_mode == MODE_STRICT) begin
          if (content == SLOT_UNSURE && allow_unsure == 0) fail($sformatf("bench: slot %0d may or may not take a report", slot));
          if (content == SLOT_UNSURE && live.sweep_pending()) fail($sformatf("bench: slot %0d may or may not take a sweep step", slot));
@@ -289,7 +307,7 @@ index a37438f..62ec383 100644
    endfunction
  
    // Walk checks on desc_ready, from the edge of the clear command's slot
-@@ -635,7 +735,22 @@
+@@ -635,7 +748,22 @@
        walk_watch = -1;
      end
      core_reset_checks();
@@ -306,14 +324,14 @@ index a37438f..62ec383 100644
 +      if (closed_first < 0) closed_first = slot;
 +      closed_last = slot;
 +    end
-+    if (rule_closes(slot) && !rpt_flush_window && bus.desc_ready === 1'b1)
++    if (rule_closes(slot) && !flush_window() && bus.desc_ready === 1'b1)
 +      fail($sformatf("desc_ready is 1 at edge %0d, before the governed report slot %0d", edges + 1, slot));
 +    if (ready_required && bus.desc_ready !== 1'b1 && !rule_may_close(slot))
 +      fail($sformatf("desc_ready is %b in normal operation, before slot %0d", bus.desc_ready, slot));
    endfunction
  
    task drive(input bit valid, input bit [95:0] data, output bit accepted, output int content);
-@@ -665,14 +780,14 @@
+@@ -665,14 +793,14 @@
    endfunction
  
    // Results due up to eight cycles after desc_ready fell must appear, later ones must not
@@ -330,7 +348,7 @@ index a37438f..62ec383 100644
          if (entry.kind == CHECK_WINDOW || entry.kind == CHECK_ANCHOR) skip_event(entry.event_number);
          removed++;
          continue;
-@@ -685,7 +800,9 @@
+@@ -685,7 +813,9 @@
    endfunction
  
    function void wake_up();
@@ -340,7 +358,7 @@ index a37438f..62ec383 100644
      arbiter_owned[LATE] = edges;
      issued_base = 0;
      applied_base = applied;
-@@ -694,16 +811,26 @@
+@@ -694,16 +824,26 @@
      last_slot = -1;
      wake_edges = edges;
      phase($sformatf("desc_ready rose %0d cycles after rst_core_n rose", edges - core_release_edges));
@@ -372,7 +390,7 @@ index a37438f..62ec383 100644
          if (core_release_edges < 0) rpt_low_until = -1;
          rpt_low_reason = "after the core reset began";
        end else if (edges >= core_fall_edges + 4) begin
-@@ -851,6 +978,22 @@
+@@ -851,6 +991,22 @@
      end
    endtask
  
@@ -395,7 +413,7 @@ index a37438f..62ec383 100644
    // Let every pushed report issue, with no descriptor between them
    task settle_reports();
      int guard;
-@@ -1137,6 +1280,7 @@
+@@ -1137,6 +1293,7 @@
    // Reset of both domains at the start of a run
    task initial_reset();
      int guard;
@@ -403,7 +421,7 @@ index a37438f..62ec383 100644
      bus.rst_core_n = 0;
      bus.rst_rpt_n = 0;
      repeat (20) @(negedge bus.clk_core);
-@@ -1154,6 +1298,7 @@
+@@ -1154,6 +1311,7 @@
          break;
        end
      end
@@ -411,7 +429,7 @@ index a37438f..62ec383 100644
      guard = 0;
      while (bus.rpt_ready !== 1'b1 && guard < 400) begin
        @(negedge bus.clk_core);
-@@ -1161,6 +1306,7 @@
+@@ -1161,6 +1319,7 @@
      end
      if (bus.rpt_ready !== 1'b1) fail("rpt_ready did not rise after reset");
      live.reset();
@@ -419,7 +437,7 @@ index a37438f..62ec383 100644
      drop_unissued(0);
      arbiters_reset();
      issued_base = 0;
-@@ -1175,8 +1321,8 @@
+@@ -1175,8 +1334,8 @@
  
    task finish_run();
      drain();
@@ -431,10 +449,10 @@ index a37438f..62ec383 100644
      else $display("BENCH FAIL");
      $finish;
 diff --git a/tb/pre_tb_revision.svh b/tb/pre_tb_revision.svh
-index 4d754c1..b4cefcb 100644
+index c7fe7c9..edd815b 100644
 --- a/tb/pre_tb_revision.svh
 +++ b/tb/pre_tb_revision.svh
-@@ -268,3 +268,279 @@
+@@ -339,3 +339,418 @@
      probe(1, key);
      config_read(ADDR_STAT_CONFIG);
    endtask
@@ -521,15 +539,15 @@ index 4d754c1..b4cefcb 100644
 +  int walk_held;
 +  logic walk_rpt_ready;
 +
-+  // A clear walk with the FIFO above 96, its command in the slot before a report slot or three before one
-+  task walk_in_rule(int offset);
++  // A clear walk with the FIFO above 96, its command one to three slots before a held report slot
++  task walk_in_rule(int offset, bit follow);
 +    longint command;
 +    align_before_report_slot(offset);
 +    if (lowest_count() < 100) fail($sformatf("bench: %0d reports counted before the walk", lowest_count()));
 +    ready_required = 0;
 +    config_write(ADDR_CONTROL, 1);
 +    command = last_slot;
-+    if (offset == 3) fill(1);
++    if (follow) fill(1);
 +    repeat (128) idle(SLOT_WALK);
 +    walk_held = occupancy_at(last_slot + 1);
 +    walk_rpt_ready = bus.rpt_ready;
@@ -539,10 +557,11 @@ index 4d754c1..b4cefcb 100644
 +    ready_required = 1;
 +  endtask
 +
-+  // A report in an idle slot just before the first governed report slot, which that slot then cannot take
-+  // The 96th report counts from edge seen + 3, so slot seen + 5 still
-+  // follows the base rules while a report slot at seen + 7 or seen + 8 is
-+  // governed. Other phases of the report slots are passed over.
++  // A report issued three slots before a report slot that the 96th report governs
++  // The 96th report counts from edge seen + 3 or seen + 4, so report slot
++  // seen + 8 is governed while slot seen + 5 still follows the base rules.
++  // The report in seen + 5 must keep desc_ready up for seen + 8, which then
++  // takes the first step of the waiting sweep. Other phases are passed over.
 +  task case_spacing();
 +    longint seen;
 +    longint closed_before;
@@ -555,13 +574,19 @@ index 4d754c1..b4cefcb 100644
 +      push_fresh(1);
 +      while (!reports_all_in()) fill(1);
 +      seen = report_log[report_log.size() - 1].seen;
-+      if (last_slot + 1 <= seen + 5 && (rule_view[LATE].report_slot(seen + 7) || rule_view[LATE].report_slot(seen + 8))) begin
++      if (last_slot + 1 <= seen + 5 && rule_view[LATE].report_slot(seen + 8)) begin
 +        while (last_slot + 1 < seen + 5) fill(1);
 +        idle(SLOT_REPORT);
++        fill(2);
++        if (!rule_view[EARLY].rule_governs(seen + 8, 0) || !rule_view[LATE].rule_governs(seen + 8, 1))
++          fail($sformatf("bench: report slot %0d is not governed", seen + 8));
++        idle(SLOT_SWEEP);
 +        config_read(ADDR_STAT_REPORTS);
 +        fill(15);
-+        if (!live.sweep_active) fail("bench: the governed report slot took no sweep step");
-+        expect_governed(closed_before, reports_before, 1, $sformatf("report in slot %0d, governed report slot after it", seen + 5));
++        phase($sformatf("report in slot %0d, governed report slot %0d: %0d held, %0d reports issued", seen + 5, seen + 8,
++                        closed_slots - closed_before, int'(live.stat[STAT_REPORTS]) - reports_before));
++        if (closed_slots != closed_before) fail($sformatf("report slot %0d was held after a report in slot %0d", seen + 8, seen + 5));
++        if (int'(live.stat[STAT_REPORTS]) - reports_before != 1) fail("bench: the spacing case issued more than its one report");
 +        expect_count(95, "after the spacing case");
 +        break;
 +      end
@@ -576,13 +601,134 @@ index 4d754c1..b4cefcb 100644
 +    end
 +  endtask
 +
++  // A clear walk below 96, with or without a descriptor in the slot after the command
++  // Returns the edge at which desc_ready rose, counted from the command's slot.
++  task walk_plain(bit follow, output longint rise);
++    longint command;
++    longint first_step;
++    string how;
++    ready_required = 0;
++    config_write(ADDR_CONTROL, 1);
++    command = last_slot;
++    if (follow) fill(1);
++    first_step = last_slot + 1;
++    repeat (128) idle(SLOT_WALK);
++    rise = -1;
++    for (int guard = 0; guard < 16 && rise < 0; guard++) begin
++      if (bus.desc_ready === 1'b1) rise = edges - command;
++      else idle(SLOT_ANY);
++    end
++    how = follow ? "with" : "without";
++    phase($sformatf("clear command in slot %0d %s a descriptor after it, walk from slot %0d, desc_ready high at edge w + %0d",
++                    command, how, first_step, rise));
++    if (first_step != command + (follow ? 2 : 1)) fail($sformatf("bench: the walk starts in slot %0d", first_step));
++    ready_required = 1;
++  endtask
++
++  // One report counted per report slot, descriptors in every slot but the one before a report slot
++  // A report pushed some slots ahead of a report slot m must count in both
++  // bounds by edge m + 1, where the one issued in slot m leaves the count.
++  // The lead is trimmed after each report so that it counts from edge m - 1
++  // or m, one edge early, because clk_rpt moves the acceptance by an edge.
++  // Reports accepted but not yet counted by the late bound
++  function int flight();
++    int count;
++    count = 0;
++    foreach (report_log[number]) if (!report_log[number].dropped && report_log[number].seen + 4 > last_slot + 1) count++;
++    return count;
++  endfunction
++
++  task case_steady(int groups, int checked);
++    longint targets[$];
++    longint target;
++    longint closed_before;
++    longint slot;
++    int reports_before;
++    int lead;
++    int logged;
++    int exact;
++    int held;
++    int wrong;
++    bit accepted;
++    int content;
++    lead = 6;
++    logged = report_log.size();
++    exact = 0;
++    held = 0;
++    wrong = 0;
++
++    // Raise the count to 97 behind descriptors
++    push_fresh(97 - lowest_count());
++    fill_until_counted();
++    logged = report_log.size();
++    closed_before = closed_slots;
++    reports_before = int'(live.stat[STAT_REPORTS]);
++    for (int step = 0; step < 4 * groups; step++) begin
++      slot = last_slot + 1;
++
++      // Push the next report and trim the lead from the last one logged
++      // A push is left out while the count with the reports in flight
++      // already stands above 96.
++      if (rule_view[LATE].report_slot(slot + lead) && lowest_count() + flight() <= 96) begin
++        targets.push_back(slot + lead);
++        push_fresh(1);
++      end
++      if (report_log.size() > logged && targets.size() > 0) begin
++        target = targets.pop_front();
++        logged = report_log.size();
++        if (report_log[logged - 1].seen + 4 > target && lead < 12) lead++;
++        else if (report_log[logged - 1].seen + 4 < target - 1 && lead > 1) lead--;
++      end
++
++      // Start the checked groups at a report slot
++      if (step == 4 * (groups - checked)) begin
++        while (!rule_view[LATE].report_slot(last_slot + 1)) begin
++          drive(1, read_descriptor(ADDR_STATUS), accepted, content);
++          step++;
++        end
++        slot = last_slot + 1;
++        closed_before = closed_slots;
++        reports_before = int'(live.stat[STAT_REPORTS]);
++        exact = 0;
++        held = 0;
++        wrong = 0;
++      end
++
++      // Offer no descriptor to the slot before a report slot
++      if (rule_view[LATE].report_slot(slot + 1)) begin
++        drive(0, 0, accepted, content);
++        if (step >= 4 * (groups - checked) && content != SLOT_NONE && content != SLOT_SWEEP)
++          fail($sformatf("bench: slot %0d before a report slot holds %0d", slot, content));
++      end else begin
++        drive(1, read_descriptor(ADDR_STATUS), accepted, content);
++        if (rule_view[LATE].report_slot(slot)) begin
++          if (occupancy_at(slot - 3) == 96) exact++;
++          if (!rule_closes(slot)) wrong++;
++          else held++;
++        end
++      end
++    end
++    phase($sformatf("steady count: %0d report slots held, %0d with the count at exactly 96, %0d not governed, lead %0d slots",
++                    held, exact, wrong, lead));
++    if (held < checked || wrong != 0) fail($sformatf("bench: %0d of %0d report slots held at a steady count", held, held + wrong));
++    expect_governed(closed_before, reports_before, held, "steady count of 96");
++  endtask
++
 +  task run_slots();
 +    longint closed_before;
 +    int reports_before;
 +    int first;
++    longint rise_with;
++    longint rise_without;
 +    setup_tenants();
 +    make_pool(100);
 +    ready_required = 1;
++
++    phase("clear walks below 96 with and without a descriptor after the command");
++    walk_plain(1, rise_with);
++    walk_plain(0, rise_without);
++    if (rise_without != rise_with - 1) fail($sformatf("desc_ready rose at edge w + %0d after a walk from slot w + 1, and at w + %0d after one from w + 2",
++                                                     rise_without, rise_with));
 +
 +    phase("95 reports held behind descriptors at full rate: no slot is governed");
 +    push_fresh(95);
@@ -610,13 +756,20 @@ index 4d754c1..b4cefcb 100644
 +    probe(1, slot_keys[96]);
 +
 +    // Leave a sweep waiting, so the blocked report slot takes its first step
-+    phase("spacing: a report issued just before the first governed report slot blocks that slot, which takes a sweep step");
++    phase("spacing: a report issued three slots before a governed report slot keeps desc_ready up, and that slot takes a sweep step");
 +    config_write(ADDR_PERIOD_LOW, 100);
 +    wait_sweep_waiting();
 +    config_write(ADDR_PERIOD_LOW, 0);
 +    case_spacing();
 +    config_read(ADDR_SWEEP_WORD);
 +    config_read(ADDR_STATUS);
++
++    phase("one report counted in each group of four, no descriptor before the report slots: every report slot held and issuing");
++    case_steady(24, 16);
++    fill_until_counted();
++    fill(8);
++    config_read(ADDR_STAT_REPORTS);
++    expect_count(95, "after the steady count");
 +
 +    phase("a burst at the full report rate: reports take one slot in four, accesses keep their order");
 +    push_fresh(60);
@@ -648,12 +801,16 @@ index 4d754c1..b4cefcb 100644
 +    push_fresh(40);
 +    mixed(40);
 +    push_fresh(70);
-+    walk_in_rule(1);
++    walk_in_rule(1, 0);
 +    if (walk_held != 128) fail($sformatf("%0d reports counted at the end of the walk, not 128", walk_held));
 +    if (walk_rpt_ready !== 1'b0) fail("rpt_ready is high with 128 reports in the FIFO");
 +    status_reads(4);
 +    mixed(8);
-+    walk_in_rule(3);
++    walk_in_rule(3, 1);
++    mixed(8);
++    walk_in_rule(3, 0);
++    mixed(8);
++    walk_in_rule(2, 0);
 +    mixed(40);
 +    probe(1, slot_keys[slot_keys.size() - 1]);
 +

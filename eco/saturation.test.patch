@@ -73,10 +73,10 @@ index ad6b15c..49d04ce 100644
 +plusargs = ["+test=limit"]
 diff --git a/tb/pre_tb_revision.svh b/tb/pre_tb_revision.svh
 new file mode 100644
-index 0000000..4d754c1
+index 0000000..c7fe7c9
 --- /dev/null
 +++ b/tb/pre_tb_revision.svh
-@@ -0,0 +1,270 @@
+@@ -0,0 +1,341 @@
 +// Revision 1 runs
 +
 +  // Update limit
@@ -185,6 +185,72 @@ index 0000000..4d754c1
 +    idle(SLOT_SWEEP);
 +    limit_write(level, 0);
 +    check_lookup(1, key, level);
++  endtask
++
++  function void expect_counter(bit [63:0] key, int level, int row, int wanted, string what);
++    int value;
++    value = int'(live.counter[level][row][live.index(level, row, 1'b1, key)]);
++    if (value != wanted) fail($sformatf("bench: %s holds %0d in the model, not %0d", what, value, wanted));
++  endfunction
++
++  // Writes of k = 4 and 12 in the slots around one report
++  // The report must take L = 15 from the first write, because the second
++  // write reaches P6 only at the report's P7 edge.
++  task case_write_report_write(int level, int row);
++    bit [63:0] key;
++    phase($sformatf("k = 4, a report of 20 on a counter at 10 and k = 12 in three slots at level %0d: 15, then 4,095", level));
++    limited_key(key, level, row);
++    push_report(1, key, 16'd10);
++    settle_reports();
++    expect_alone(1, key, level, row);
++    expect_counter(key, level, row, 10, "the counter before the writes");
++    push_report(1, key, 16'd20);
++    wait_report();
++    limit_write(level, 4);
++    idle(SLOT_REPORT);
++    limit_write(level, 12);
++    expect_counter(key, level, row, 15, "the counter after the report between the writes");
++    probe(1, key, 4'(1 << level));
++
++    // Check that a later report takes the second write's L
++    report_now(key, 16'd5000);
++    expect_counter(key, level, row, 4095, "the counter after the later report");
++    probe(1, key, 4'(1 << level));
++    limit_write(level, 0);
++  endtask
++
++  // A key at 1,000 under k = 0, then a report of 5 under k = 4 on a key that shares one counter with it
++  // The shared counter stands above L and keeps its value, while the new
++  // key's other rows rise to 5.
++  task case_shared_counter(int level);
++    bit [63:0] first;
++    bit [63:0] second;
++    bit [9:0] target [ROWS];
++    bit clean;
++    phase($sformatf("a report under k = 4 on a key that shares row 0 with a key at 1,000, level %0d", level));
++    first = fresh_key();
++    push_report(1, first, 16'd1000);
++    settle_reports();
++    foreach (target[row]) target[row] = live.index(level, row, 1'b1, first);
++
++    // Pick the second key on the first key's row 0 counter and on fresh counters elsewhere
++    clean = 0;
++    for (int attempt = 0; attempt < 40 && !clean; attempt++) begin
++      second = place_key(target, level, ROWS'(1));
++      clean = live.index(level, 0, 1'b1, second) == target[0];
++      for (int row = 1; row < ROWS; row++)
++        if (live.counter[level][row][live.index(level, row, 1'b1, second)] != 0) clean = 0;
++    end
++    if (!clean) fail("bench: no key shares only row 0 with the key at 1,000");
++    limit_write(level, 4);
++    report_now(second, 16'd5);
++    expect_counter(first, level, 0, 1000, "the shared counter");
++    for (int row = 1; row < ROWS; row++) expect_counter(second, level, row, 5, $sformatf("row %0d of the second key", row));
++    if (live.estimate(level, 1'b1, second) != 5) fail("bench: the model does not estimate the second key at 5");
++    if (live.estimate(level, 1'b1, first) != 1000) fail("bench: the model does not estimate the first key at 1,000");
++    probe(1, second, 4'(1 << level));
++    probe(1, first, 4'(1 << level));
++    limit_write(level, 0);
 +  endtask
 +
 +  task run_limit();
@@ -325,6 +391,11 @@ index 0000000..4d754c1
 +    while (live.sweep_active) idle(SLOT_SWEEP);
 +    for (int number = 0; number < 16; number++) probe(1, keys[number], 4'(1 << ((number < 8) ? number / 2 : (number - 8) % 3)));
 +    config_read(ADDR_STAT_SWEEPS);
++
++    limit_all(0);
++    clear_sketch();
++    case_write_report_write(1, 2);
++    case_shared_counter(2);
 +
 +    phase("a clear walk keeps k, and a core reset sets it to 0");
 +    for (level = 0; level < LEVELS; level++) limit_write(level, EXPONENTS[level]);
