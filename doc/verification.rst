@@ -111,7 +111,7 @@ The model also holds revision 1 (the interface specification, section Revision 1
    * - ``report_issued(slot)``
      - Whether a report was logged for that slot
 
-``make check-model-revision`` runs these methods and the limit through 69 cases taken from the specification and its review, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench uses them in its revised form (see Revision 1), which follows the report-slot rule as it stood before the review; the runs of the reviewed rule are listed as open there.
+``make check-model-revision`` runs these methods and the limit through 69 cases taken from the specification and its review, with the base model beside them, and ``make test-model-revision-bad`` shows that a model without the limit fails them. The bench uses them in its revised form (see Revision 1).
 
 How the bench feeds the model
 -----------------------------
@@ -521,7 +521,7 @@ The update limit and the report slots of revision 1 are tested by the bench in i
    * - ``saturation.test.patch``
      - Builds the reference model with ``REVISION_1`` in the bench of both levels (``defines`` in ``designs/*.json``), adds the run ``limit`` in ``tb/pre_tb_revision.svh``, and adds an extra bench to ``signoff/wolffish_pre.toml`` and ``signoff/pre_sketch.toml`` that runs it
    * - ``report_slot.test.patch``
-     - Makes the slot engine follow the report slot rule in every run, adds the run ``slots`` with seeds 1 and 2 to the extra bench, and changes the fourth case of ``rst_rpt``
+     - Makes the slot engine follow the report slot rule and the start of a clear walk in every run, adds the run ``slots`` with seeds 1 and 2 to the extra bench, and changes the fourth case of ``rst_rpt``
 
 The bench already has the twelve runs that sign-off allows, so the new runs stand in an ``[[extra_bench]]`` of the same top. Sign-off runs an extra bench in ``coverage`` and ``mutants``, where a failing run fails the check, but not in ``bench``.
 
@@ -532,11 +532,11 @@ Each bound of the report arbiter keeps a copy of the model for the FIFO count an
 
 * ``desc_ready`` must be low before a slot that both bounds govern as a report slot. Where a run requires ``desc_ready`` in normal operation, it must be high before every slot that neither bound can govern.
 * ``STATUS`` bits 15:8 must equal the count of the read's own slot whenever the two bounds agree on it, which is tighter than the base bench's eight edges.
-* If the slot after a ``CONTROL`` write is a governed report slot, the clear walk must start in it.
+* The clear walk must start in the slot after the ``CONTROL`` write, or in the slot after that when a descriptor was accepted for it.
 
 A few places of the base bench had to allow for the rule:
 
-* A report reset drops the FIFO's reports when ``rpt_ready`` rises again, not when ``rst_rpt_n`` rises, because governed report slots can still issue reports until the core side sees the flush. The last report that an idle slot takes during a report reset stays in doubt, since the flush empties the head register at an edge that the ports do not show. Lookups accept the class with and without it until a read of ``STAT_REPORTS`` tells whether it was issued.
+* A report reset drops the FIFO's reports when ``rpt_ready`` rises again, not when ``rst_rpt_n`` rises, because governed report slots can still issue reports until the core side sees the flush. The edge at which the core side empties its head register is not seen at the ports, so both copies take the rise of ``rpt_ready`` as that edge (``fifo_flush_at``). The counts loaded before it stand, and the ``desc_ready`` checks stay loose for the three slots that they still govern. A core reset forgets every report (``fifo_flush``). The last report that an idle slot takes during a report reset stays in doubt, since the flush empties the head register at an edge that the ports do not show. Lookups accept the class with and without it until a read of ``STAT_REPORTS`` tells whether it was issued.
 * A core reset that begins while the rule governs can find ``desc_ready`` already low for a report slot, so the bench takes the reset's fall to lie between two edges and lets results due in that edge pass either way.
 * The slot right after the init walk, which no descriptor can reach, is given to the arbiter, so a report accepted during the walk is issued there in the model as in the design.
 * Where the rule starts or stops, the two bounds can issue one report in different slots, so the window checks take the lower and the higher head of the two.
@@ -553,108 +553,76 @@ Runs of revision 1
      - Covers
      - ``clk_core`` cycles
    * - ``limit``
-     - ``LIMIT`` of every level at its address and alias: reset value, writes with ``data[63:4]`` set, reads 1 to 7 slots after a write, and the reserved register beside it. One report to fresh counters and a second one, with k = 0, 1, 15 and 9 rotated over the four levels, so each level limits with each k and the other levels keep theirs. A write of k between two reports to one counter, at every level with every k, the write 1 to 7 slots after the first report and 1 to 3 before the second, and lookups in every other slot, with one row of one level read alone. A write of k, then a report 1 to 7 slots later. Counters above the limit (5,000 at L = 511 and 1) that no report lowers, and a row of 100 raised to L. Reports during a sweep to unswept words with k = 0, 1, 9, 14 and 15, read before and after the sweep passes, where the doubled write is not limited. Writes of k in the slots before and after a sweep step of the key's word. A clear walk that keeps k, and a core reset that sets it to 0.
-     - 3,000
+     - ``LIMIT`` of every level at its address and alias: reset value, writes with ``data[63:4]`` set, reads 1 to 7 slots after a write, and the reserved register beside it. One report to fresh counters and a second one, with k = 0, 1, 15 and 9 rotated over the four levels, so each level limits with each k and the other levels keep theirs. A write of k between two reports to one counter, at every level with every k, the write 1 to 7 slots after the first report and 1 to 3 before the second, and lookups in every other slot, with one row of one level read alone. A write of k, then a report 1 to 7 slots later. Counters above the limit (5,000 at L = 511 and 1) that no report lowers, and a row of 100 raised to L. Reports during a sweep to unswept words with k = 0, 1, 9, 14 and 15, read before and after the sweep passes, where the doubled write is not limited. Writes of k in the slots before and after a sweep step of the key's word. Writes of k = 4 and 12 in the slots around a report of 20 on a counter at 10, which must give 15, and a later report that must give 4,095. A report of 5 under k = 4 on a key that shares only row 0 with a key at 1,000, which must leave the shared counter and that key at 1,000 and give the new key 5. A clear walk that keeps k, and a core reset that sets it to 0.
+     - 3,250
    * - ``slots``, seeds 1 and 2
-     - With a descriptor offered in every cycle: 95 reports and no governed slot, a 96th and exactly one governed report slot, then 97 and two, each ending at 95, with ``STATUS`` read in every slot. A report in the idle slot just before the first governed report slot, which then cannot take a report and takes the first step of a waiting sweep. A burst of 60 reports at the full rate, in which reports must take one slot in four without a break, while configuration writes and reads, ``LIMIT`` accesses and lookups meet every slot of four. The fall to 95, after which no slot is governed. Clear walks with their command in the slot before a governed report slot and three slots before one, and the FIFO filled to exactly 128 during the walk. A report reset with more than 96 reports counted and a report offered as ``rpt_ready`` rises. Two core resets with more than 96 reports counted, with a descriptor and a report offered through them, then the FIFO filled past 96 again, so the report slots must follow the numbering from the new init walk.
-     - 4,100 each
+     - Clear walks below 96 with and without a descriptor after the command, where ``desc_ready`` must rise one edge earlier without it. With a descriptor offered in every cycle: 95 reports and no governed slot, a 96th and exactly one governed report slot, then 97 and two, each ending at 95, with ``STATUS`` read in every slot. A report issued three slots before the first governed report slot, which must keep ``desc_ready`` up for that slot, and the slot then takes the first step of a waiting sweep. One report counted in each group of four, with no descriptor offered to the slot before a report slot, so that all 16 checked report slots must be held at a count of exactly 96 and each must issue a report. A burst of 60 reports at the full rate, in which reports must take one slot in four without a break, while configuration writes and reads, ``LIMIT`` accesses and lookups meet every slot of four. The fall to 95, after which no slot is governed. Clear walks with their command one, two and three slots before a held report slot and no descriptor after it, one with a descriptor after it, and the FIFO filled to exactly 128 during the walk. A report reset with more than 96 reports counted and a report offered as ``rpt_ready`` rises. Two core resets with more than 96 reports counted, with a descriptor and a report offered through them, then the FIFO filled past 96 again, so the report slots must follow the numbering from the new init walk.
+     - 4,650 each
 
 Every run checks that each accepted descriptor gets its result 15 cycles later.
 
 Results of revision 1
 ~~~~~~~~~~~~~~~~~~~~~
 
-The four patches were applied to a copy of the tree at commit ``b1d4586``, and sign-off was run from its root with four threads:
+The test patches of this section were applied with the RTL patches that give held report slots their report, and sign-off was run from the root of that copy with four threads, at both levels:
 
 .. code-block:: sh
 
-   signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/rev-top-ci
-   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/rev-pre_sketch-ci
+   signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage -j 4 --out build/rev-top
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-pre_sketch
 
-Both ended with ``SIGNOFF PARTIAL`` and passed design (14 of 14 items), bench (16 of 16 at the top, 15 of 15 at the partition), coverage (3 of 3) and mutants (2 of 2). Lock was N/A. The twelve runs of the bench pass with the model in its revision, and the three runs of the extra bench pass in coverage and in the mutant check's run without a mutant.
+Both ended with ``SIGNOFF FAIL``. Design passed (14 of 14 items), and one run of the bench failed at each level, which also fails coverage:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Figure
-     - Limit
-     - ``wolffish_pre``
-     - ``pre_sketch``
-   * - ``bench_mops``
-     - at least 1,000
-     - 1,000
-     - 1,000
-   * - ``bench_lookup_latency``
-     - at most 18
-     - 15
-     - 15
-   * - Lines covered
-     - 90%
-     - 100% (536 of 536)
-     - 100% (196 of 196)
-   * - Branches covered
-     - 90%
-     - 100% (201 of 201)
-     - 100% (72 of 72)
-   * - Mutants caught, all and control
-     - 85%, 70%
-     - 30 of 30, 20 of 20
-     - 28 of 30, 19 of 20
-   * - ``rtl_simulation_s``, the twelve runs
-     - under 40
-     - 4.8
-     - 4.4
+   FAIL  bench        15 of 16 items passed, 60 s
+           fail run/test=collide: BENCH FAIL, after: ERROR edge 9302: desc_ready is 1 at edge 9303, before the governed report slot 9304
+   ERROR coverage     1 of 2 items passed, 62 s
+   figures: bench_mops=1000 bench_lookup_latency=15
 
-In ``workload`` the full-rate phase counts 2,500 operations in 2,500 slots, and 1,533 report slots are governed over the run. The runs ``dr1``, ``collide``, ``random``, ``rst_core`` and ``rst_rpt`` also fill the FIFO past 96 and see governed report slots. The three runs of the extra bench take about 0.25 s of processor time together. The machine was loaded during these runs, so ``rtl_simulation_s`` is above the base bench's figure with no change of the work done. The partition's survivors are mutants 6, 30 and 97 of Known survivors, and neither level's draw placed a mutant in the report slot logic. The top's draw placed two in the limit's logic (the load of ``update_exponent`` and the ``LIMIT`` address decode) and the partition's one (the same load), all caught, so the altered copies below stand in for the rest. The mutant check's runs of the extra bench caught no mutant that the bench's own twelve runs missed.
+The partition gave ``14 of 15 items passed`` in bench and the same error. The three runs of the extra bench (``limit`` and ``slots`` with seeds 1 and 2) end with ``BENCH PASS`` at both levels, and ``workload`` prints ``FIGURE mops 1000``. ``collide`` fails in the same way with the test patches as they stood before the review, so the failure lies between the reviewed model and the RTL patch, not in the new cases. In it, reports arrive in every slot while the count climbs through 96 with no descriptors, and the design does not hold report slot 9304, which both bounds hold. Coverage figures and mutants were not run, since coverage stopped at this run.
 
-Each new check was also run on a bad input. Except for the first row, the inputs were built by hand with sign-off's Verilator options, from the four patches with one RTL line altered as the row says.
+The ``slots`` runs give these lines:
+
+.. code-block:: text
+
+   clear command in slot 291 with a descriptor after it, walk from slot 293, desc_ready high at edge w + 129
+   clear command in slot 423 without a descriptor after it, walk from slot 424, desc_ready high at edge w + 128
+   report in slot 961, governed report slot 964: 0 held, 1 reports issued
+   steady count: 16 report slots held, 16 with the count at exactly 96, 0 not governed, lead 3 slots
+   steady count of 96: 16 governed report slots, 16 reports issued
+
+Each new check was also run on a bad input. The first row is the RTL patches as they stood before the review. The others take the reviewed RTL patches with one line altered as the row says, built by hand with sign-off's Verilator options.
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - Runs that fail
-     - First error
-   * - The frozen RTL with both test patches, through ``signoff run signoff/wolffish_pre.toml --only lock,design,bench``, and ``limit`` and ``slots`` on the program it built
-     - ``workload``, ``dr1``, ``collide``, ``config``, ``rst_core``, ``rst_rpt``, ``random``, and ``limit`` and ``slots``
-     - ``desc_ready is 1 at edge 483, before the governed report slot 484``, and in ``limit`` ``result 88100000, expected 88100005``
-   * - The saturation patch alone with both test patches
-     - ``workload``, ``dr1``, ``collide``, ``rst_core``, ``rst_rpt``, ``random`` and ``slots``, while ``config`` and ``limit`` pass
-     - ``desc_ready is 1 at edge 459, before the governed report slot 460``
-   * - The copy of k loaded at P1, so a write also governs the reports 1 to 4 slots before it
-     - ``limit``, ``slots``
-     - ``result 38000037, expected 18000037``
-   * - The copy of k kept through a core reset
-     - ``limit``, ``slots``
-     - ``result 0c900187, expected 1c900187``, after the core reset
-   * - The report gate taken from the count one edge late
-     - ``slots``
-     - ``result 84120005, expected 84120006``, the ``STAT_REPORTS`` read after the spacing case
+     - Run
+     - First error of the new case
+   * - RTL patches before the review
+     - ``slots``, both seeds
+     - ``desc_ready is 0 in normal operation, before slot 964``, the report slot after a report in slot 961, while ``limit``, the clear walks and the steady count pass
+   * - The copy of k loaded at P5 from ``value_stage[4]``
+     - ``limit``
+     - ``result 3c900187, expected 1c900187``, the probe after the report between the two writes
    * - Threshold of 97 in place of 96
-     - ``slots``, ``rst_core``
-     - ``desc_ready is 1 at edge 459, before the governed report slot 460``
-   * - Slot phase reset to 1
-     - ``slots``, ``workload``, ``rst_rpt``, ``rst_core``
-     - ``desc_ready is 0 in normal operation, before slot 459``
-   * - Slot phase restarted by a clear walk
      - ``slots``
-     - ``desc_ready is 1 at edge 1623, before the governed report slot 1624``, after the first walk
-   * - No report issued in a governed report slot
-     - ``slots``, ``workload``, ``rst_rpt``, ``rst_core``
-     - ``workload`` prints ``FIGURE mops 750`` and ``bench: reports did not settle``
-   * - Occupancy that drops a report at the edge of its own slot
-     - ``slots`` with seed 1 only
-     - ``desc_ready is 1 at edge 743, before the governed report slot 744``
-   * - Head register kept through a report flush
-     - ``slots``, ``rst_rpt``
-     - ``result 0c80009a, expected 1c80009a``, a dropped report's key
+     - ``steady count: 16 report slots held`` against ``steady count of 96: 8 governed report slots``, after an earlier ``desc_ready is 1 at edge 723, before the governed report slot 724``
+   * - Every report row written with the new value, also above it
+     - ``limit``
+     - ``result 08400062, expected 18400062`` in an earlier case, and the shared-counter case adds errors that are counted but not printed
 
 Known misses of revision 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* ``collide`` fails at both levels with the reviewed RTL patches (see Results of revision 1), and the cause is open.
+* The check of a clear walk that starts in the slot after its command was not run on a bad input, because the RTL of the base already starts it there and no one-line change moves the start alone.
+* In the steady count each new report counts one or two edges before the report slot's issue leaves the count, rather than at the edge after it. The acceptance edge moves with ``clk_rpt``, and a report that arrives one edge late would let the slot before the report slot issue it. The count read at each governing edge is still exactly 96.
+* The slots just after a report flush edge are not checked, because that edge is not seen at the ports and the bench takes the later rise of ``rpt_ready`` in its place.
 * Sign-off runs an extra bench in ``coverage`` and ``mutants`` only, and not at a release. At a release the revision rests on the twelve runs, which see the report slots in six runs but the limit only in ``config``, at k = 3.
-* A report that still counts at the edge of its own slot is seen only in the spacing case, and only when its phase lets the count fall at that edge. The altered occupancy above fails seed 1 and passes seed 2.
+* A report that still counts at the edge of its own slot is seen in the spacing case and the steady count. No altered occupancy was run against them after the review.
 * Simulation never lets a synchronizer land late, so the count always takes the third edge. The bench accepts the fourth as well wherever the bounds differ, but the late landing itself is not exercised.
-* The last governed report slot of a report reset is known only after a read of ``STAT_REPORTS``. ``slots`` saw it dropped with both seeds and ``rst_rpt`` saw it issued, so each outcome was checked once.
+* The last governed report slot of a report reset is known only after a read of ``STAT_REPORTS``. Before the review ``slots`` saw it dropped with both seeds and ``rst_rpt`` saw it issued, and the runs after the review were not sorted by outcome.
 * A sweep period that elapses while the rule governs and descriptors fill every other slot, which must count as an overrun, has no case.
 * While a report reset runs, the bench does not require ``desc_ready`` low before a governed report slot, because the count may already read 0.
