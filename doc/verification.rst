@@ -623,6 +623,6 @@ Known misses of revision 1
 * Sign-off runs an extra bench in ``coverage`` and ``mutants`` only, and not at a release. At a release the revision rests on the twelve runs, which see the report slots in six runs but the limit only in ``config``, at k = 3.
 * A report that still counts at the edge of its own slot is seen in the spacing case and the steady count. No altered occupancy was run against them after the review.
 * Simulation never lets a synchronizer land late, so the count always takes the third edge. The bench accepts the fourth as well wherever the bounds differ, but the late landing itself is not exercised.
-* The last governed report slot of a report reset is known only after a read of ``STAT_REPORTS``. Before the review ``slots`` saw it dropped with both seeds and ``rst_rpt`` saw it issued, and the runs after the review were not sorted by outcome.
+* The last governed report slot of a report reset is known only after a read of ``STAT_REPORTS``. ``slots`` saw it dropped with both seeds and ``rst_rpt`` saw it issued, so each outcome was checked once.
 * A sweep period that elapses while the rule governs and descriptors fill every other slot, which must count as an overrun, has no case.
 * While a report reset runs, the bench does not require ``desc_ready`` low before a governed report slot, because the count may already read 0.
