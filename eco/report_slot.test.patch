@@ -19,7 +19,7 @@ index 49d04ce..3a4d7d8 100644
 -plusargs = ["+test=limit"]
 +plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 diff --git a/tb/pre_tb_engine.svh b/tb/pre_tb_engine.svh
-index a37438f..df415b8 100644
+index a37438f..df9c9cc 100644
 --- a/tb/pre_tb_engine.svh
 +++ b/tb/pre_tb_engine.svh
 @@ -26,6 +26,7 @@
@@ -180,7 +180,7 @@ index a37438f..df415b8 100644
    // Reports the core has issued, counted as STAT_REPORTS does
    int issued_base = 0;
    int applied_base = 0;
-@@ -479,28 +558,51 @@
+@@ -479,28 +558,60 @@
      return 12'h800 | 12'(level << 8) | 12'(register_number);
    endfunction
  
@@ -201,8 +201,15 @@ index a37438f..df415b8 100644
      return count;
    endfunction
  
++  // Slots after which the early bound had issued a report that the late bound had not
++  bit split_heads [longint];
++
 +  // Whether both bounds close desc_ready for a slot's descriptor
++  // A report that the early bound issued and the late bound still holds may
++  // have been issued in slot - 3 by the design, which keeps desc_ready up,
++  // so such a slot is not required to close.
 +  function bit rule_closes(longint slot);
++    if (split_heads.exists(slot - 3)) return 0;
 +    return !rule_view[EARLY].desc_ready_open(slot, 0) && !rule_view[LATE].desc_ready_open(slot, 1);
 +  endfunction
 +
@@ -212,6 +219,8 @@ index a37438f..df415b8 100644
 +
 +  // Forget reports whose acceptance and issue no longer move the count
 +  function void trim_views(longint slot);
++    longint oldest;
++    if (split_heads.size() > 0 && split_heads.first(oldest) && oldest < slot - 16) split_heads.delete(oldest);
 +    for (int which = 0; which < 2; which++)
 +      while (rule_view[which].fifo_seen.size() > 0 && rule_view[which].fifo_issued.size() > 0 &&
 +             rule_view[which].fifo_seen[0] + 4 < slot - 16 && rule_view[which].fifo_issued[0] < slot - 16) begin
@@ -243,7 +252,7 @@ index a37438f..df415b8 100644
      if (item.high > item.low + 7) begin
        fail("bench: more than eight reports may or may not precede a lookup");
        item.high = item.low + 7;
-@@ -530,6 +632,7 @@
+@@ -530,6 +641,7 @@
      errors_before = live.config_errors;
      if (check_mode == MODE_STRICT) begin
        entry.word = live.descriptor(data);
@@ -251,7 +260,7 @@ index a37438f..df415b8 100644
      end else if (kind == KIND_LOOKUP) begin
        live.stat[STAT_LOOKUPS]++;
        entry.word = lookup_word(0, data[92:85], data[83:64]);
-@@ -545,7 +648,7 @@
+@@ -545,7 +657,7 @@
        if (kind == KIND_READ && address >= ADDR_STAT_LOOKUPS && address < 12'h41A) begin
          if (check_mode == MODE_FORMAT) entry.mask[15:0] = 0;
          if (check_mode == MODE_WINDOW && address == ADDR_STAT_REPORTS) begin
@@ -260,7 +269,7 @@ index a37438f..df415b8 100644
                     ready: 0, skip: 0};
            entry.kind = CHECK_ANCHOR;
            entry.event_number = add_event(item);
-@@ -596,7 +699,14 @@
+@@ -596,7 +708,14 @@
        content = SLOT_WALK;
        return;
      end
@@ -276,7 +285,15 @@ index a37438f..df415b8 100644
      if (accepted) begin
        content = SLOT_DESCRIPTOR;
        descriptors_accepted++;
-@@ -611,18 +721,21 @@
+@@ -604,6 +723,7 @@
+     end else begin
+       early = arbiter_offer(EARLY, slot);
+       late = arbiter_offer(LATE, slot);
++      if (arbiter_head[EARLY] > arbiter_head[LATE] && !late) split_heads[slot] = 1;
+       if (slot <= walk_end) content = SLOT_WALK;
+       else if (early && late) content = SLOT_REPORT;
+       else if (early || late) content = SLOT_UNSURE;
+@@ -611,18 +731,21 @@
        if (check_mode == MODE_STRICT) begin
          if (content == SLOT_UNSURE && allow_unsure == 0) fail($sformatf("bench: slot %0d may or may not take a report", slot));
          if (content == SLOT_UNSURE && live.sweep_pending()) fail($sformatf("bench: slot %0d may or may not take a sweep step", slot));
@@ -307,7 +324,7 @@ index a37438f..df415b8 100644
    endfunction
  
    // Walk checks on desc_ready, from the edge of the clear command's slot
-@@ -635,7 +748,22 @@
+@@ -635,7 +758,22 @@
        walk_watch = -1;
      end
      core_reset_checks();
@@ -331,7 +348,7 @@ index a37438f..df415b8 100644
    endfunction
  
    task drive(input bit valid, input bit [95:0] data, output bit accepted, output int content);
-@@ -665,14 +793,14 @@
+@@ -665,14 +803,14 @@
    endfunction
  
    // Results due up to eight cycles after desc_ready fell must appear, later ones must not
@@ -348,7 +365,7 @@ index a37438f..df415b8 100644
          if (entry.kind == CHECK_WINDOW || entry.kind == CHECK_ANCHOR) skip_event(entry.event_number);
          removed++;
          continue;
-@@ -685,7 +813,9 @@
+@@ -685,7 +823,9 @@
    endfunction
  
    function void wake_up();
@@ -358,7 +375,7 @@ index a37438f..df415b8 100644
      arbiter_owned[LATE] = edges;
      issued_base = 0;
      applied_base = applied;
-@@ -694,16 +824,26 @@
+@@ -694,16 +834,26 @@
      last_slot = -1;
      wake_edges = edges;
      phase($sformatf("desc_ready rose %0d cycles after rst_core_n rose", edges - core_release_edges));
@@ -390,7 +407,7 @@ index a37438f..df415b8 100644
          if (core_release_edges < 0) rpt_low_until = -1;
          rpt_low_reason = "after the core reset began";
        end else if (edges >= core_fall_edges + 4) begin
-@@ -851,6 +991,22 @@
+@@ -851,6 +1001,22 @@
      end
    endtask
  
@@ -413,7 +430,7 @@ index a37438f..df415b8 100644
    // Let every pushed report issue, with no descriptor between them
    task settle_reports();
      int guard;
-@@ -1137,6 +1293,7 @@
+@@ -1137,6 +1303,7 @@
    // Reset of both domains at the start of a run
    task initial_reset();
      int guard;
@@ -421,7 +438,7 @@ index a37438f..df415b8 100644
      bus.rst_core_n = 0;
      bus.rst_rpt_n = 0;
      repeat (20) @(negedge bus.clk_core);
-@@ -1154,6 +1311,7 @@
+@@ -1154,6 +1321,7 @@
          break;
        end
      end
@@ -429,7 +446,7 @@ index a37438f..df415b8 100644
      guard = 0;
      while (bus.rpt_ready !== 1'b1 && guard < 400) begin
        @(negedge bus.clk_core);
-@@ -1161,6 +1319,7 @@
+@@ -1161,6 +1329,7 @@
      end
      if (bus.rpt_ready !== 1'b1) fail("rpt_ready did not rise after reset");
      live.reset();
@@ -437,7 +454,7 @@ index a37438f..df415b8 100644
      drop_unissued(0);
      arbiters_reset();
      issued_base = 0;
-@@ -1175,8 +1334,8 @@
+@@ -1175,8 +1344,8 @@
  
    task finish_run();
      drain();
