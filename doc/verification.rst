@@ -571,16 +571,18 @@ The test patches of this section were applied with the RTL patches that give hel
    signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage -j 4 --out build/rev-top
    signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-pre_sketch
 
-Both ended with ``SIGNOFF FAIL``. Design passed (14 of 14 items), and one run of the bench failed at each level, which also fails coverage:
+Both ended with ``SIGNOFF PARTIAL``, with lock N/A and the other three checks passed:
 
 .. code-block:: text
 
-   FAIL  bench        15 of 16 items passed, 60 s
-           fail run/test=collide: BENCH FAIL, after: ERROR edge 9302: desc_ready is 1 at edge 9303, before the governed report slot 9304
-   ERROR coverage     1 of 2 items passed, 62 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 77 s
    figures: bench_mops=1000 bench_lookup_latency=15
 
-The partition gave ``14 of 15 items passed`` in bench and the same error. The three runs of the extra bench (``limit`` and ``slots`` with seeds 1 and 2) end with ``BENCH PASS`` at both levels, and ``workload`` prints ``FIGURE mops 1000``. ``collide`` fails in the same way with the test patches as they stood before the review, so the failure lies between the reviewed model and the RTL patch, not in the new cases. In it, reports arrive in every slot while the count climbs through 96 with no descriptors, and the design does not hold report slot 9304, which both bounds hold. Coverage figures and mutants were not run, since coverage stopped at this run.
+The partition gave ``15 of 15 items passed`` in bench and ``3 of 3 items passed`` in coverage, with lines and branches at 100.0% at both levels. The three runs of the extra bench (``limit`` and ``slots`` with seeds 1 and 2) end with ``BENCH PASS`` at both levels. Mutants were not run.
+
+Before the last change of the engine, ``collide`` failed at both levels with ``desc_ready is 1 at edge 9303, before the governed report slot 9304``, and it failed in the same way with the test patches as they stood before the review. Reports arrive there in every slot while the count climbs through 96, and the design issued one in slot 9301, between the early bound's slot 9299 and the late bound's 9304, so report slot 9304 was not held. Both bounds held it, because each had issued its own report elsewhere. The engine now requires ``desc_ready`` low only where no report that the early bound has issued and the late bound still holds could have gone out three slots before the report slot.
 
 The ``slots`` runs give these lines:
 
@@ -608,7 +610,7 @@ Each new check was also run on a bad input. The first row is the RTL patches as 
      - ``result 3c900187, expected 1c900187``, the probe after the report between the two writes
    * - Threshold of 97 in place of 96
      - ``slots``
-     - ``steady count: 16 report slots held`` against ``steady count of 96: 8 governed report slots``, after an earlier ``desc_ready is 1 at edge 723, before the governed report slot 724``
+     - ``steady count: 16 report slots held, 8 with the count at exactly 96`` against ``steady count of 96: 8 governed report slots``, after an earlier ``desc_ready is 1 at edge 723, before the governed report slot 724``
    * - Every report row written with the new value, also above it
      - ``limit``
      - ``result 08400062, expected 18400062`` in an earlier case, and the shared-counter case adds errors that are counted but not printed
@@ -616,7 +618,7 @@ Each new check was also run on a bad input. The first row is the RTL patches as 
 Known misses of revision 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``collide`` fails at both levels with the reviewed RTL patches (see Results of revision 1), and the cause is open.
+* Where the two bounds hold a report between them three slots before a report slot, ``desc_ready`` may be high or low for that slot, and the bench does not check which.
 * The check of a clear walk that starts in the slot after its command was not run on a bad input, because the RTL of the base already starts it there and no one-line change moves the start alone.
 * In the steady count each new report counts one or two edges before the report slot's issue leaves the count, rather than at the edge after it. The acceptance edge moves with ``clk_rpt``, and a report that arrives one edge late would let the slot before the report slot issue it. The count read at each governing edge is still exactly 96.
 * The slots just after a report flush edge are not checked, because that edge is not seen at the ports and the bench takes the later rise of ``rpt_ready`` in its place.
