@@ -115,7 +115,10 @@ export PRE_CLOCK_SKEW_PS = 100
 # Flat hold inside a partition can be 4 to 6 ps worse than against its view,
 # so the boundary hops get that much beyond the partition's own 10 ps.
 export HOLD_SLACK_MARGIN = 16
-export SETUP_SLACK_MARGIN = 0
+# Repair leaves every path at least 10 ps inside the period, the plan's
+# margin at the start of the functional changes. At 0 the scan ends through
+# the top came out at +2 ps after routing and +8 ps at sign-off.
+export SETUP_SLACK_MARGIN = 10
 
 # Global routing
 # Repair aims 30% under the slew limit and 20% under the capacitance limit,
