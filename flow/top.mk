@@ -119,17 +119,16 @@ wolffish_pre-cts: wolffish_pre-views
 wolffish_pre-grt:
 	$(WOLFFISH_PRE_FLOW) do-grt
 
-# Detailed routing from the saved global route, and fill
-# The router's own database is kept as 5_2_route_drt.odb. The repair on the
-# extracted wires is left out here: the top's routed base meets its targets,
-# and on it the stage never acted.
+# Detailed routing from the saved global route, then the repair on its wires
+# The router's own database is kept as 5_2_route_drt.odb, and the repair
+# always starts from it.
 wolffish_pre-route: WOLFFISH_PRE_NUM_CORES = 8
 wolffish_pre-route:
 	$(WOLFFISH_PRE_FLOW) do-5_2_route
 	cp $(WOLFFISH_PRE_RESULTS)/5_2_route.odb $(WOLFFISH_PRE_RESULTS)/5_2_route_drt.odb
-	$(WOLFFISH_PRE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wolffish_pre-eco-route
 
-# Repair slew, setup and hold on the extracted wires of the router's database, route the changed nets, fill
+# Repair slew, setup and hold on the extracted wires, route the changed nets, fill
 wolffish_pre-eco-route: WOLFFISH_PRE_NUM_CORES = 8
 wolffish_pre-eco-route:
 	test -f $(WOLFFISH_PRE_RESULTS)/5_2_route_drt.odb

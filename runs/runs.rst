@@ -206,3 +206,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0
      - not measured
+   * - wolffish_pre repaired to 10 ps of setup at each stage and on its extracted wires, on the partition of ``04ab5c9`` (``wolffish_pre_margin.rst``)
+     - 6_final
+     - +24.0 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - not measured

@@ -120,6 +120,12 @@ export HOLD_SLACK_MARGIN = 16
 # the top came out at +2 ps after routing and +8 ps at sign-off.
 export SETUP_SLACK_MARGIN = 10
 
+# Targets of the repair on the extracted wires after routing
+# Routing took the scan ends from +11 ps at global route back to +0.7 ps, and
+# this repair brings them to the plan's margin again.
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 5
+
 # Global routing
 # Repair aims 30% under the slew limit and 20% under the capacitance limit,
 # since the routed op buses to the northern partitions came out up to 34%

@@ -4,11 +4,13 @@ wolffish-PRE is the prefix reputation engine of one 400GbE pipeline of a DDoS sc
 
 ![wolffish_pre routed](runs/wolffish_pre_routed.png)
 
-The engine is **not signed off**. Both levels are routed to GDS from the frozen RTL with no router violation. The partition gives SIGNOFF PASS. The top's full run passes every check but `ir`, which stays open as a fault of the command: it loads each partition at one node of one M6 strap, and the project's IR sum of both levels stands in. `signoff/pending` lists it with its figure.
+The engine is **not signed off**. Both levels are routed to GDS from the frozen RTL with no router violation. The partition gives SIGNOFF PASS. The top's full run passes every check but `ir`, which stays open as a fault of the command: it draws a fifteenth of each partition's current at one point of one M6 strap, and the project's IR sum of both levels stands in. `signoff/pending` lists it with its figures.
 
 ## Targets
 
 Every figure comes from one `make signoff` of commit `04ab5c9` from a clean clone, run to its end in 2 h 09 min (`runs/signoff_end_to_end.rst`): the full `signoff run` of each level, recorded in `runs/signoff.csv`, and the project's own checks named in the last column. Timing through the memories rests on their typical view with 10% derate and is an estimate, and so is their power.
+
+The flow has changed since that commit in two places, each with a run of its own but not yet with an end-to-end run. The partition is repaired to 7 ps of hold on its extracted wires after routing, which took its hold at FF from +2.6 to +7.1 ps with 23 buffers and left setup at +18.1 ps (`runs/eco_repair.rst`). The top is repaired to 10 ps of setup at each stage and on its extracted wires, which took its setup at sign-off from +8.1 to +24.0 ps on the partition of `04ab5c9` (`runs/wolffish_pre_margin.rst`).
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
@@ -47,7 +49,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
-| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with fill. `-eco-route` runs the repair on the extracted wires from the router's database, which the top's base flow leaves out because it never acted there (`runs/eco_repair.rst`). |
+| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 10 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
@@ -59,9 +61,11 @@ The RTL is frozen at commit `32074cb`, and both levels are built from it. An RTL
 
 ## Closed and open
 
-Closed: the partition's sign-off (SIGNOFF PASS); the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels routed to GDS with no router violation, and DRC and LVS clean; the top's full sign-off on every check but `ir`; flat timing across the partition boundary at SS and FF; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists (16 in the partition, 72 at the top).
+Closed: the partition's sign-off (SIGNOFF PASS); one `make signoff` from a clean clone run to its end, with every own check passing; the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO, the FIFO's model now with the write side's `FLUSH_WAIT` state and a power-up start; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI (the top now catches 30 of 30 mutants and covers every line and branch); both levels routed to GDS with no router violation, and DRC and LVS clean; the top's full sign-off on every check but `ir`; flat timing across the partition boundary at SS and FF; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists (16 in the partition, 72 at the top); the repair stage on the routed wires, which now acts at both levels; the hand-off views (`make handoff`) and the integration notes.
 
-Open: the `ir` check of the top, a fault of the command, as above. The margins are thin in three places: setup into the northeastern partition's chain inputs in flat timing (+1.7 ps), the top's setup at sign-off (+8.1 ps) and hold inside the partition at FF (+2.6 ps). The two functional changes of revision 1 are specified, planned and in the reference model and the pipeline model, but their RTL, their testbench runs and the hand-off views are not started.
+Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed in the specification, `doc/design_review.rst`), modelled in the reference model and the pipeline model, and written as patches in `eco/`: RTL for both levels (14 new flops in the partition, 4 at the top) and the testbench's `limit` and `slots` runs, which pass with the bench, coverage and the model at both levels on a patched copy. Not yet built: the changes as scripted stages on the routed databases, the revision's sign-off configurations and its hand-off views. No mutant run was made on the revision.
+
+Open: the `ir` check of the top, a fault of the command, as above. The memories of the partition lead their rows by less than the plan's 60 ps (one lags by 18.8 ps), so the partition's hold is met by repair rather than by the tree; a trial that moved the memories between taps made it worse and was not kept (`runs/signoff_end_to_end.rst`). The top's flat setup at the scan ends was +1.7 ps in the end-to-end run and has not been measured since the top's margin was raised. The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 
 ## Documents
 
