@@ -52,3 +52,22 @@ Sign-off
    * - Hold, FF, worst
      - +11.2
      - +12.0
+
+The full run gave the same verdict as the end-to-end run, with ``ir`` the only open check::
+
+   23:13:04 SIGNOFF OPEN wolffish_pre (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing and the clock across the hierarchy (``make check-flat-timing wolffish_pre-clock check-vt-final``) passed in the same run::
+
+   flat: SS setup WNS +7.1 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: SS setup into u_sketch_l2 +7.1 ps, scan_in[32] to u_sketch_l2/gen_row[0].u_row/p5_index[1]$_DFF_P_/SI
+   flat: SS setup into u_sketch_l3 +14.9 ps, scan_in[57] to u_sketch_l3/gen_row[0].u_row/p7_counter[7]$_DFF_P_/SI
+   flat: SS setup out_of u_sketch_l3 +31.8 ps, u_sketch_l3/gen_row[0].u_row/p5_write_kind[0]$_SDFF_PP0_/QN to scan_out[51]
+   flat: SS hold WNS +9.6 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: FF hold WNS +2.6 ps, TNS 0.0 ps, 0 failing endpoints
+   clock: slow hierarchy insertion min 471.0 max 531.7 ps (limit 595), skew 60.7 ps (limit 100), top registers -21.4 ps from the partitions' mean, pass
+   count_vt: 11696 cells, LVT 4264, RVT 6853, SLVT 579 (5.0%, limit 28%)
+
+Flat setup rose from +1.7 to +7.1 ps. It stays under the plan's 10 ps at one scan input of ``u_sketch_l2``, whose path the top times against the partition's Liberty view at +10 ps or more but which reads 3 ps less flat, where the partition's own wires and its clock arrival at that flop replace the view's arc. The flat hold at FF, +2.6 ps inside a partition, is that of the partition of ``04ab5c9``, which this run reused without the partition's repair on its routed wires (``eco_repair.rst``, +7.1 ps at sign-off).
+
+Not run here: the partition's own sign-off, scan shift, the four-state simulation and the IR sum, since the partition and the top's netlist apart from two threshold swaps are those of ``04ab5c9``.

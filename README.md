@@ -65,7 +65,7 @@ Closed: the partition's sign-off (SIGNOFF PASS); one `make signoff` from a clean
 
 Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed in the specification, `doc/design_review.rst`), modelled in the reference model and the pipeline model, and written as patches in `eco/`: RTL for both levels (14 new flops in the partition, 4 at the top) and the testbench's `limit` and `slots` runs, which pass with the bench, coverage and the model at both levels on a patched copy. Not yet built: the changes as scripted stages on the routed databases, the revision's sign-off configurations and its hand-off views. No mutant run was made on the revision.
 
-Open: the `ir` check of the top, a fault of the command, as above. The memories of the partition lead their rows by less than the plan's 60 ps (one lags by 18.8 ps), so the partition's hold is met by repair rather than by the tree; a trial that moved the memories between taps made it worse and was not kept (`runs/signoff_end_to_end.rst`). The top's flat setup at the scan ends was +1.7 ps in the end-to-end run and has not been measured since the top's margin was raised. The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
+Open: the `ir` check of the top, a fault of the command, as above. The memories of the partition lead their rows by less than the plan's 60 ps (one lags by 18.8 ps), so the partition's hold is met by repair rather than by the tree; a trial that moved the memories between taps made it worse and was not kept (`runs/signoff_end_to_end.rst`). Flat setup at the scan ends was +1.7 ps in the end-to-end run and +7.1 ps with the top repaired to 10 ps (`runs/wolffish_pre_margin.rst`), under the plan's aim of 10 ps at one scan input of `u_sketch_l2`. No end-to-end run has yet been made of the flow with both repairs. The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 
 ## Documents
 
