@@ -68,6 +68,6 @@ Flat timing and the clock across the hierarchy (``make check-flat-timing wolffis
    clock: slow hierarchy insertion min 471.0 max 531.7 ps (limit 595), skew 60.7 ps (limit 100), top registers -21.4 ps from the partitions' mean, pass
    count_vt: 11696 cells, LVT 4264, RVT 6853, SLVT 579 (5.0%, limit 28%)
 
-Flat setup rose from +1.7 to +7.1 ps. It stays under the plan's 10 ps at one scan input of ``u_sketch_l2``, whose path the top times against the partition's Liberty view at +10 ps or more but which reads 3 ps less flat, where the partition's own wires and its clock arrival at that flop replace the view's arc. The flat hold at FF, +2.6 ps inside a partition, is that of the partition of ``04ab5c9``, which this run reused without the partition's repair on its routed wires (``eco_repair.rst``, +7.1 ps at sign-off).
+Flat setup rose from +1.7 to +7.1 ps. It stays under the plan's 10 ps at one scan input of ``u_sketch_l2``. The top's repair timed that path against the partition's Liberty view and left it at 10 ps or more, while flat timing, with the partition's own wires and clock, reads it lower. The difference between the two was not traced. The flat hold at FF, +2.6 ps inside a partition, is that of the partition of ``04ab5c9``, which this run reused without the partition's repair on its routed wires (``eco_repair.rst``, +7.1 ps at sign-off).
 
 Not run here: the partition's own sign-off, scan shift, the four-state simulation and the IR sum, since the partition and the top's netlist apart from two threshold swaps are those of ``04ab5c9``.
