@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/top.mk
 include tests/checks.mk
 include flow/checks_flat.mk
+include flow/eco.mk
 
 # Lint the whole design
 lint:

@@ -1,0 +1,414 @@
+# Functional ECO on the routed base
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_BASE_ODB) $::env(ECO_BASE_SDC)
+set ::clock_tree_built 1
+read_sdc $::env(PRE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set_thread_count 4
+
+# Record each net's pins, to find the nets whose wires must go
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Take up the wires of every net whose pins changed or moved
+proc destroy_changed_wires {before} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Legalize with every other cell locked
+# Only the cells named here, and any cell whose master differs from the base,
+# may move. Each cell gets its own status back afterwards.
+proc legalize {movable} {
+  global base_masters
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach name $movable {
+    dict set free $name 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $free $name]} {
+      continue
+    }
+    if {[dict exists $base_masters $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+      dict set free $name 1
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status in {FIRM FIXED LOCKED COVER}} {
+      continue
+    }
+    lappend held [list $inst $status]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  puts "eco: legalized [dict size $free] cells, [llength $held] held in place"
+}
+
+# Route the nets without wires
+# Pin access is computed again for every cell first. The router can still
+# stop with DRT-1231 on a pin of an untouched net that its search tears up
+# near new cells; that net's wires then go as well, and the router runs
+# again, up to four times.
+proc route_changed {tag} {
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set access {}
+  append_env_var access dbProcessNode -db_process_node 1
+  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access
+  set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_${tag}_drc.rpt -verbose 1] $access]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 4} {
+      error $message
+    }
+    set channel [open $::env(ECO_LOG)]
+    set text [read $channel]
+    close $channel
+    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+    foreach {match pin} $pins {
+      set split [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $tag attempt $attempt stopped at $pin, wires of [$net getName] taken up"
+      }
+    }
+  }
+  set_thread_count 4
+  if {![design_is_routed]} {
+    utl::error FLW 971 "eco: $tag left unrouted nets"
+  }
+}
+
+# Extract a routed database in a session of its own
+# extract_parasitics drops the router's patches from the database that it
+# reads, and the wires must stay whole for the next round.
+proc extract_all {stem} {
+  set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$stem.odb
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(PRE_COMMON_DIR)/extract_spef.tcl >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(EXTRACT_SPEF)
+  }
+}
+
+# Report slack and limit violations
+proc report_figures {label} {
+  foreach corner $::env(CORNERS) {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+      puts [format "eco: %s %s %s worst slack %.1f ps at %s" $label $corner $side \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  foreach kind {slew capacitance} {
+    puts "eco: $label $kind violations [sta::max_${kind}_violation_count]"
+  }
+}
+
+# Repair limits, setup and hold
+# The flow's margins would rework base paths that only lie inside them, so
+# the revision repairs real violations and what misses ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN (ps).
+proc eco_repair {} {
+  repair_design -verbose
+  set arguments {}
+  append_env_var arguments SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$arguments -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$arguments -verbose
+}
+
+# Record the base cells
+set base_masters [dict create]
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
+  dict set base_places [$inst getName] [$inst getLocation]
+}
+set base_count [dict size $base_masters]
+
+# Free the fill sites and start the incremental router
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set before [net_pins]
+global_route -start_incremental
+
+# Apply the functional patch
+source $::env(ECO_PATCH)
+global_connect
+puts "eco: patch adds [llength $::eco_new_cells] cells and moves [llength $::eco_changed_endpoints] endpoints"
+
+# Place the new cells at the mean of what they connect to
+# Each pass moves every new cell to the mean of its placed neighbours and of
+# the other new cells as last placed, so that chains of new gates spread
+# between their ends.
+set dbu [$block getDbUnitsPerMicron]
+set new_set [dict create]
+foreach name $::eco_new_cells {
+  dict set new_set $name 1
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set core [$block getCoreArea]
+set estimate [dict create]
+foreach name $::eco_new_cells {
+  dict set estimate $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+}
+for {set pass 0} {$pass < 30} {incr pass} {
+  set next [dict create]
+  foreach name $::eco_new_cells {
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name eq $name} {
+          continue
+        }
+        if {[dict exists $new_set $other_name]} {
+          lassign [dict get $estimate $other_name] x y
+        } else {
+          lassign [inst_centre [$other getInst]] x y
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs]} {
+      dict set next $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    } else {
+      dict set next $name [dict get $estimate $name]
+    }
+  }
+  set estimate $next
+}
+dict for {name xy} $estimate {
+  set inst [$block findInst $name]
+  lassign $xy x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Trace a clock net back to its port or clock gate
+# Buffers and inverters of the tree are passed through.
+set root_cache [dict create]
+proc clock_root {net} {
+  global root_cache
+  set start [$net getName]
+  if {[dict exists $root_cache $start]} {
+    return [dict get $root_cache $start]
+  }
+  set root ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        set root port:[$bterm getName]
+      }
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root inst:[$inst getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  dict set root_cache $start $root
+  return $root
+}
+
+# Read the base chains
+set chains [dict create]
+set chain_of [dict create]
+set channel [open $::env(ECO_BASE_CHAINS)]
+foreach line [split [read $channel] "\n"] {
+  # Names keep their backslashes, so the line is split by pattern, not as a list
+  if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s+([01])\s+(\S+)$} [string trim $line] -> index slot name inverting clock]} {
+    continue
+  }
+  dict lappend chains $index [list $name $clock]
+  if {![string match scan_out* $name]} {
+    dict set chain_of $name $index
+  }
+}
+close $channel
+set chain_count [dict size $chains]
+
+# Hang each new flop on its nearest neighbour's clock leaf and chain
+# The neighbour is the nearest flop of the same clock root. The new flop
+# takes the neighbour's clock and scan enable nets and enters the chain just
+# ahead of it, so the scan ports stay where they are.
+set flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_set $name] || [$inst findITerm SI] eq "NULL" || ![dict exists $chain_of $name]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    continue
+  }
+  lappend flops [list $inst [clock_root $clock_net] {*}[inst_centre $inst]]
+}
+foreach entry $::eco_new_flops {
+  lassign $entry name root
+  set flop [$block findInst $name]
+  lassign [dict get $estimate $name] x y
+  set best ""
+  set best_distance ""
+  foreach candidate $flops {
+    lassign $candidate inst candidate_root cx cy
+    if {$candidate_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "eco: no placed flop on clock root $root for $name"
+  }
+  set neighbour [$best getName]
+  set leaf [[$best findITerm CLK] getNet]
+  if {[$leaf getFirstOutput] eq "NULL"} {
+    utl::error FLW 973 "eco: $neighbour hangs on the clock port itself, not on a leaf of the tree"
+  }
+  [$flop findITerm CLK] connect $leaf
+  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+  set scan_net [[$best findITerm SI] getNet]
+  [$flop findITerm SI] connect $scan_net
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [[$flop findITerm QN] getNet]
+
+  set index [dict get $chain_of $neighbour]
+  set members [dict get $chains $index]
+  set at [lsearch -exact -index 0 $members $neighbour]
+  dict set chains $index [linsert $members $at [list $name [lindex [lindex $members $at] 1]]]
+  dict set chain_of $name $index
+  puts [format "eco: %s on leaf %s, chain %d ahead of %s, %.1f um away" $name [$leaf getName] $index \
+    $neighbour [expr {$best_distance / double($dbu)}]]
+}
+
+# Write the chain record
+set channel [open $::env(SCAN_CHAINS_FILE) w]
+puts $channel "# chain position instance inverting clock"
+puts $channel "# Names as in the database. Position 0 takes scan_in\[chain\], and an inverting link takes the QN of the position before."
+foreach index [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach member [dict get $chains $index] {
+    lassign $member name clock
+    puts $channel "$index $position $name [expr {$position > 0}] $clock"
+    incr position
+  }
+}
+close $channel
+if {[dict size $chains] != $chain_count} {
+  utl::error FLW 974 "eco: [dict size $chains] chains, the base has $chain_count"
+}
+puts "eco: $chain_count chains written to $::env(SCAN_CHAINS_FILE)"
+
+# Legalize the new cells and route what changed
+legalize $::eco_new_cells
+set changed [destroy_changed_wires $before]
+puts "eco: $changed nets to route"
+global_route -end_incremental
+global_connect
+route_changed patch
+orfs_write_db $results/5_2_route_patch.odb
+
+# Repair on the extracted wires at both corners
+extract_all 5_2_route_patch
+report_figures patched
+set before [net_pins]
+global_route -start_incremental
+eco_repair
+legalize $::eco_new_cells
+set changed [destroy_changed_wires $before]
+puts "eco: $changed nets to route after repair"
+global_route -end_incremental
+global_connect
+if {$changed > 0} {
+  route_changed repair
+}
+orfs_write_db $results/5_2_route.odb
+file copy -force $results/$::env(ECO_BASE_SDC) $results/5_1_grt.sdc
+
+# Count the changes against the base
+set moved 0
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_masters $name]} {
+    incr added
+  } else {
+    if {[dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+    if {[dict get $base_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, of $base_count base cells with fill"

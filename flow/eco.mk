@@ -1,0 +1,124 @@
+# Functional revisions on the routed databases
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ECO_REVISION ?= rev1
+ECO_DIR = $(ECO_ROOT)/build/$(ECO_REVISION)
+ECO_TREE = $(ECO_DIR)/tree
+ECO_SCRIPTS = $(ECO_ROOT)/flow/common
+
+# Patches in eco/ apply in the order of eco/series, or by name without one.
+# ECO_PATCHES can name other files for a trial.
+ECO_PATCHES ?= $(if $(wildcard $(ECO_ROOT)/eco/series),\
+  $(addprefix $(ECO_ROOT)/eco/,$(shell grep -v '^\s*\(#\|$$\)' $(ECO_ROOT)/eco/series)),\
+  $(sort $(wildcard $(ECO_ROOT)/eco/*.patch)))
+
+.PHONY: eco-tree pre_sketch-eco-synth pre_sketch-eco pre_sketch-eco-final pre_sketch-eco-views \
+  pre_sketch-eco-check pre_sketch-eco-signoff
+
+# Copy the committed tree and apply the patches
+# Rejects fail the target, and so does a patch that was applied already.
+eco-tree:
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	git -C $(ECO_ROOT) archive HEAD | tar -x -C $(ECO_TREE)
+	@test -n "$(strip $(ECO_PATCHES))" || { echo "eco-tree: no patches in eco/"; exit 1; }
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-tree: applying $$patch"; \
+	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch --reject-file=- -i $$patch || \
+	    { echo "eco-tree: $$patch does not apply"; exit 1; }; \
+	done
+	git -C $(ECO_ROOT) rev-parse HEAD > $(ECO_DIR)/base_commit
+	mkdir -p $(ECO_DIR)/designs
+	cd $(ECO_ROOT) && python3 flow/common/eco_designs.py build/$(ECO_REVISION)/tree build/$(ECO_REVISION)/designs
+	echo "eco-tree: $(ECO_TREE) from $$(cat $(ECO_DIR)/base_commit)"
+
+# Partition
+ECO_PRE_BUILD = $(ECO_ROOT)/build/pre_sketch
+ECO_PRE_BASE = $(ECO_PRE_BUILD)/results/asap7/pre_sketch/base
+ECO_PRE_RESULTS = $(ECO_PRE_BUILD)/results/asap7/pre_sketch/$(ECO_REVISION)
+ECO_PRE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ECO_TREE)/flow/pre_sketch/config.mk \
+  WORK_HOME=$(ECO_PRE_BUILD) FLOW_VARIANT=$(ECO_REVISION) \
+  NUM_CORES=4 DONT_USE_CELLS='$(PRE_DONT_USE)'
+
+# Synthesize the revision with the partition's settings and swap in scan flops
+pre_sketch-eco-synth:
+	test -f $(ECO_TREE)/flow/pre_sketch/config.mk
+	rm -f $(ECO_PRE_RESULTS)/1_*
+	$(subst '$(PRE_DONT_USE)','$(PRE_SYNTH_DONT_USE)',$(ECO_PRE_ORFS)) synth
+
+# Patch, place, clock, stitch, route and repair on the base database
+ECO_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+ECO_DUMP = ECO_DUMP_ODB=$(1) ECO_DUMP_FILE=$(2) $(ECO_OPENROAD) $(ECO_SCRIPTS)/eco_dump.tcl
+ECO_STAGE_ENV = ECO_LOG=$(1) ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+pre_sketch-eco:
+	test -f $(ECO_PRE_BASE)/6_final.odb
+	test -f $(ECO_PRE_RESULTS)/1_synth.odb
+	rm -f $(ECO_PRE_RESULTS)/5_* $(ECO_PRE_RESULTS)/6_*
+	mkdir -p $(ECO_PRE_RESULTS)/patch
+	cp $(ECO_PRE_BASE)/6_final.odb $(ECO_PRE_RESULTS)/5_0_eco_base.odb
+	cp $(ECO_PRE_BASE)/6_final.sdc $(ECO_PRE_RESULTS)/5_0_eco_base.sdc
+	$(call ECO_DUMP,$(ECO_PRE_RESULTS)/5_0_eco_base.odb,$(ECO_PRE_RESULTS)/patch/base.dump)
+	$(call ECO_DUMP,$(ECO_PRE_RESULTS)/1_synth.odb,$(ECO_PRE_RESULTS)/patch/revision.dump)
+	python3 $(ECO_SCRIPTS)/eco_patch.py --base $(ECO_PRE_RESULTS)/patch/base.dump \
+	  --revision $(ECO_PRE_RESULTS)/patch/revision.dump \
+	  --liberty $$($(ECO_PRE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
+	  --folder $(ECO_PRE_RESULTS)/patch --prefix $(ECO_REVISION) \
+	  --tcl $(ECO_PRE_RESULTS)/patch/patch.tcl --report $(ECO_PRE_RESULTS)/patch/patch.rpt
+	$(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log) ECO_PATCH=$(ECO_PRE_RESULTS)/patch/patch.tcl ECO_BASE_CHAINS=$(ECO_PRE_BUILD)/scan_chains.txt \
+	  $(ECO_PRE_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
+
+# Fill, final report and GDS
+pre_sketch-eco-final:
+	$(ECO_PRE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Abstract and timing views of the revision for the top
+ECO_PRE_VIEWS = $(ECO_PRE_BUILD)/views_$(ECO_REVISION)
+ECO_PRE_VIEW = $(ECO_PRE_ORFS) CORNERS=$(1) PRE_VIEW_NAME=$(1) PRE_VIEW_LEF=$(2) \
+  PRE_VIEW_STAGE=6_final PRE_VIEW_DIR=$(ECO_PRE_VIEWS) \
+  run RUN_SCRIPT=$(ECO_TREE)/flow/pre_sketch/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)
+
+pre_sketch-eco-views:
+	test -f $(ECO_PRE_RESULTS)/6_final.odb
+	$(call ECO_PRE_VIEW,slow,1)
+	$(call ECO_PRE_VIEW,fast,0)
+	$(call ECO_PRE_VIEW,typical,0)
+	test -s $(ECO_PRE_RESULTS)/pre_sketch.lef
+	for corner in slow fast typical; do test -s $(ECO_PRE_VIEWS)/pre_sketch_$$corner.lib || exit 1; done
+
+# Grid, clock leaves and chains against the base, then scan shift
+ECO_CHECK = ECO_BASE_ODB=$(1) ECO_ODB=$(2) ECO_CLOCK_PORTS='$(3)' ECO_CHAINS=$(4) \
+  $(ECO_OPENROAD) $(ECO_SCRIPTS)/check_eco.tcl
+
+pre_sketch-eco-check:
+	$(call ECO_CHECK,$(ECO_PRE_BASE)/6_final.odb,$(ECO_PRE_RESULTS)/6_final.odb,clk_core,$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt)
+	$(MAKE) --no-print-directory check-scan-shift-pre_sketch SCAN_PRE_ODB=$(ECO_PRE_RESULTS)/6_final.odb \
+	  SCAN_PRE_CHAINS=$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt CHECKS_SCAN_DIR=$(ECO_DIR)/scan_shift
+
+# The ECO check must refuse a revision with a clock buffer of its own, a
+# missing strap and a cut chain
+ECO_BAD = $(ECO_DIR)/tests/eco_bad_revision
+test-eco-check:
+	mkdir -p $(ECO_DIR)/tests
+	ECO_ODB=$(ECO_PRE_RESULTS)/6_final.odb ECO_BAD_ODB=$(ECO_BAD).odb ECO_CHAINS=$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt \
+	  ECO_BAD_FLOP="$$(sed -n 's/^flop\t\([^\t]*\)\t.*/\1/p' $(ECO_PRE_RESULTS)/patch/patch.rpt | head -1)" \
+	  $(ECO_OPENROAD) $(ECO_ROOT)/tests/cases/eco_bad_revision/edit.tcl
+	$(call ECO_CHECK,$(ECO_PRE_BASE)/6_final.odb,$(ECO_BAD).odb,clk_core,$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt) \
+	  > $(ECO_BAD).log; echo "check_eco exit $$?" >> $(ECO_BAD).log
+	cat $(ECO_BAD).log
+	status=0; \
+	for item in grid clock_cells clock_leaves chain_trace; do \
+	  grep -q "^FAIL $$item:" $(ECO_BAD).log || { echo "test-eco-check: $$item was not refused"; status=1; }; \
+	done; \
+	grep -q "check_eco exit 1" $(ECO_BAD).log || { echo "test-eco-check: the check did not fail"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo "test-eco-check: pass, the bad revision was refused"; \
+	else echo "test-eco-check: FAIL"; fi; exit $$status
+
+# Sign-off of the revised partition
+pre_sketch-eco-signoff:
+	signoff run signoff/pre_sketch_$(ECO_REVISION).toml -j 4 --out build/signoff/pre_sketch_$(ECO_REVISION)
