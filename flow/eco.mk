@@ -122,3 +122,81 @@ test-eco-check:
 # Sign-off of the revised partition
 pre_sketch-eco-signoff:
 	signoff run signoff/pre_sketch_$(ECO_REVISION).toml -j 4 --out build/signoff/pre_sketch_$(ECO_REVISION)
+
+# Top, on the revised partition's views
+ECO_TOP_BUILD = $(ECO_ROOT)/build/wolffish_pre
+ECO_TOP_BASE = $(ECO_TOP_BUILD)/results/asap7/wolffish_pre/base
+ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results/asap7/wolffish_pre/$(ECO_REVISION)
+ECO_TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ECO_TREE)/flow/wolffish_pre/config.mk \
+  WORK_HOME=$(ECO_TOP_BUILD) FLOW_VARIANT=$(ECO_REVISION) \
+  NUM_CORES=4 DONT_USE_CELLS='$(WOLFFISH_PRE_DONT_USE)' \
+  PRE_SKETCH_LEF=$(ECO_PRE_RESULTS)/pre_sketch.lef \
+  PRE_SKETCH_SLOW_LIB=$(ECO_PRE_VIEWS)/pre_sketch_slow.lib \
+  PRE_SKETCH_FAST_LIB=$(ECO_PRE_VIEWS)/pre_sketch_fast.lib \
+  PRE_SKETCH_CLOCK_LOG=$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/6_report.log \
+  ADDITIONAL_GDS=$(ECO_PRE_RESULTS)/6_final.gds
+
+.PHONY: wolffish_pre-eco-synth wolffish_pre-eco wolffish_pre-eco-final wolffish_pre-eco-check \
+  wolffish_pre-eco-signoff eco eco-signoff test-eco-check
+
+# Synthesize the revision against the revised partition's views
+wolffish_pre-eco-synth:
+	test -f $(ECO_TREE)/flow/wolffish_pre/config.mk
+	for view in $(ECO_PRE_RESULTS)/pre_sketch.lef $(ECO_PRE_VIEWS)/pre_sketch_slow.lib $(ECO_PRE_VIEWS)/pre_sketch_fast.lib; do \
+	  test -f $$view || { echo "wolffish_pre-eco-synth: missing partition view $$view"; exit 1; }; \
+	done
+	rm -f $(ECO_TOP_RESULTS)/1_*
+	$(ECO_TOP_ORFS) synth
+
+wolffish_pre-eco:
+	test -f $(ECO_TOP_BASE)/6_final.odb
+	test -f $(ECO_TOP_RESULTS)/1_synth.odb
+	rm -f $(ECO_TOP_RESULTS)/5_* $(ECO_TOP_RESULTS)/6_*
+	mkdir -p $(ECO_TOP_RESULTS)/patch
+	cp $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_RESULTS)/5_0_eco_base.odb
+	cp $(ECO_TOP_BASE)/6_final.sdc $(ECO_TOP_RESULTS)/5_0_eco_base.sdc
+	$(call ECO_DUMP,$(ECO_TOP_RESULTS)/5_0_eco_base.odb,$(ECO_TOP_RESULTS)/patch/base.dump)
+	$(call ECO_DUMP,$(ECO_TOP_RESULTS)/1_synth.odb,$(ECO_TOP_RESULTS)/patch/revision.dump)
+	python3 $(ECO_SCRIPTS)/eco_patch.py --base $(ECO_TOP_RESULTS)/patch/base.dump \
+	  --revision $(ECO_TOP_RESULTS)/patch/revision.dump \
+	  --liberty $$($(ECO_TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
+	  --folder $(ECO_TOP_RESULTS)/patch --prefix $(ECO_REVISION) \
+	  --tcl $(ECO_TOP_RESULTS)/patch/patch.tcl --report $(ECO_TOP_RESULTS)/patch/patch.rpt
+	$(call ECO_STAGE_ENV,$(ECO_TOP_BUILD)/logs/asap7/wolffish_pre/$(ECO_REVISION)/5_2_route_eco.log) \
+	  ECO_PATCH=$(ECO_TOP_RESULTS)/patch/patch.tcl ECO_BASE_CHAINS=$(ECO_TOP_BUILD)/scan_chains.txt \
+	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
+
+wolffish_pre-eco-final:
+	$(ECO_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# The top's chains 0 to 63 run through the revised partitions
+wolffish_pre-eco-check:
+	$(call ECO_CHECK,$(ECO_TOP_BASE)/6_final.odb,$(ECO_TOP_RESULTS)/6_final.odb,clk_core clk_rpt,$(ECO_TOP_BUILD)/scan_chains_$(ECO_REVISION).txt)
+	$(MAKE) --no-print-directory check-scan-shift-wolffish_pre CHECKS_SCAN_DIR=$(ECO_DIR)/scan_shift \
+	  SCAN_PRE_ODB=$(ECO_PRE_RESULTS)/6_final.odb SCAN_PRE_CHAINS=$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt \
+	  SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb SCAN_TOP_CHAINS=$(ECO_TOP_BUILD)/scan_chains_$(ECO_REVISION).txt
+
+wolffish_pre-eco-signoff:
+	signoff run signoff/wolffish_pre_$(ECO_REVISION).toml -j 4 --out build/signoff/wolffish_pre_$(ECO_REVISION)
+
+# The whole revision, partition first
+eco:
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory pre_sketch-eco-synth
+	$(MAKE) --no-print-directory pre_sketch-eco
+	$(MAKE) --no-print-directory pre_sketch-eco-final
+	$(MAKE) --no-print-directory pre_sketch-eco-views
+	$(MAKE) --no-print-directory wolffish_pre-eco-synth
+	$(MAKE) --no-print-directory wolffish_pre-eco
+	$(MAKE) --no-print-directory wolffish_pre-eco-final
+
+# Sign-off and own checks of the revision
+# Each step runs even when an earlier one fails, and the target fails at the end.
+eco-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory pre_sketch-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory wolffish_pre-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k pre_sketch-eco-check wolffish_pre-eco-check test-eco-check || status=1; \
+	exit $$status

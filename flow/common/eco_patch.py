@@ -236,8 +236,8 @@ class Model:
         self.missing = missing
         self.values = {}
 
-    def simulate(self, source_values):
-        values = {}
+    def simulate(self, source_values, overrides=None):
+        values = dict(overrides or {})
         for net, key in self.sources.items():
             values[net] = source_values.setdefault(key, random.getrandbits(WIDTH))
         compiled = {}
@@ -309,36 +309,41 @@ def tree_variables(tree):
 
 
 # Write both sides of every comparison as a module and prove them in Yosys
-def write_side(model, module, roots, handle, source_names):
+def write_side(models, module, roots, handle, source_names, substitutes=None):
+    """roots: {output: (side, net)}; a base net in substitutes takes the revision's logic of its partner."""
+    substitutes = substitutes or {}
     names = {}
-    inputs = set()
     body = []
-    done = set()
     stack = list(roots.values())
     while stack:
-        net = stack.pop()
-        if net in done:
+        node = stack.pop()
+        if node in names:
             continue
-        done.add(net)
+        side, net = node
+        if side == "b" and net in substitutes:
+            names[node] = None
+            body.append((node, None, {"A": ("r", substitutes[net])}))
+            stack.append(("r", substitutes[net]))
+            continue
+        model = models[side]
         if net in model.sources:
             key = model.sources[net]
-            names[net] = source_names.setdefault(key, f"s{len(source_names)}")
-            inputs.add(names[net])
+            names[node] = source_names.setdefault(key, f"s{len(source_names)}")
             continue
         if net not in model.functions:
-            names[net] = "1'b0"
+            names[node] = "1'b0"
             continue
         inst, pin, tree = model.functions[net]
-        names[net] = f"w{len(names)}"
+        names[node] = None
         pin_names = {}
         for variable in tree_variables(tree):
             input_net = model.netlist.pins[inst].get(variable)
-            if input_net is None:
-                pin_names[variable] = "1'b0"
-            else:
-                pin_names[variable] = input_net
-                stack.append(input_net)
-        body.append((net, tree, pin_names))
+            if input_net is not None:
+                pin_names[variable] = (side, input_net)
+                stack.append((side, input_net))
+        body.append((node, tree, pin_names))
+    for index, (node, tree, pin_names) in enumerate(body):
+        names[node] = f"w{index}"
     outputs = sorted(roots)
     all_inputs = sorted(set(source_names.values()))
     handle.write(f"module {module}({', '.join(all_inputs + outputs)});\n")
@@ -346,17 +351,22 @@ def write_side(model, module, roots, handle, source_names):
         handle.write(f"  input {name};\n")
     for name in outputs:
         handle.write(f"  output {name};\n")
-    for net, tree, pin_names in body:
-        handle.write(f"  wire {names[net]};\n")
-    for net, tree, pin_names in body:
-        resolved = {variable: (names[value] if value in names else "1'b0") for variable, value in pin_names.items()}
-        handle.write(f"  assign {names[net]} = {verilog_expression(tree, resolved)};\n")
+    for node, tree, pin_names in body:
+        handle.write(f"  wire {names[node]};\n")
+    for node, tree, pin_names in body:
+        if tree is None:
+            handle.write(f"  assign {names[node]} = {names[pin_names['A']]};\n")
+            continue
+        resolved = {variable: names[value] for variable, value in pin_names.items()}
+        for variable in tree_variables(tree):
+            resolved.setdefault(variable, "1'b0")
+        handle.write(f"  assign {names[node]} = {verilog_expression(tree, resolved)};\n")
     for name in outputs:
         handle.write(f"  assign {name} = {names[roots[name]]};\n")
     handle.write("endmodule\n")
 
 
-def prove(base, revision, pairs, folder, tag):
+def prove(base, revision, pairs, folder, tag, substitutes=None):
     """pairs: {output name: (base net, revision net)}; returns the names not proved."""
     if not pairs:
         return set()
@@ -368,8 +378,10 @@ def prove(base, revision, pairs, folder, tag):
     outputs = sorted(pairs)
     inputs = sorted(set(source_names.values()))
     with open(f"{path}.v", "w") as handle:
-        write_side(base, "gold", {name: nets[0] for name, nets in pairs.items()}, handle, source_names)
-        write_side(revision, "gate", {name: nets[1] for name, nets in pairs.items()}, handle, source_names)
+        models = {"b": base, "r": revision}
+        write_side(models, "gold", {name: ("b", nets[0]) for name, nets in pairs.items()}, handle, source_names,
+                   substitutes)
+        write_side(models, "gate", {name: ("r", nets[1]) for name, nets in pairs.items()}, handle, source_names)
         handle.write(f"module miter({', '.join(inputs + ['d_' + name for name in outputs])});\n")
         for name in inputs:
             handle.write(f"  input {name};\n")
@@ -394,6 +406,132 @@ def prove(base, revision, pairs, folder, tag):
     unproven = set(outputs) - proved
     log(f"{tag}: {len(outputs)} compared, {len(proved)} proved equal, {len(unproven)} not proved")
     return unproven
+
+
+# Find changed nets that keep their RTL names, whose new logic can feed the
+# base's own logic downstream
+# A revision net whose name the base also has, but whose value differs, is a
+# candidate. Only the candidates nearest the change are kept, and each must
+# leave every endpoint in its base fan-out equal to the revision's once the
+# base net takes the revision's logic. Those endpoints then keep their base
+# cones, which repair had already sized.
+GENERATED_NAME = re.compile(r"(^|/)(_\d+_|net\d+)$")
+
+
+def find_substitutes(base, revision, source_values, base_values, revision_values, changed, new_endpoints, folder):
+    base_nets = set(base.netlist.net_driver) | set(base.netlist.net_loads)
+    candidates = set()
+    for net in revision.functions:
+        if net in base_nets and net in base.functions and not GENERATED_NAME.search(net) \
+                and revision_values.get(net) != base_values.get(net) and revision_values.get(net) not in (0, MASK):
+            candidates.add(net)
+    if not candidates:
+        log("substitution: no named net changed")
+        return {}
+
+    # Keep the candidates with no other candidate in their revision fan-in
+    def fanin(model, root):
+        seen = set()
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in seen or net not in model.functions:
+                continue
+            seen.add(net)
+            inst = model.functions[net][0]
+            for pin, input_net in model.netlist.pins[inst].items():
+                if model.netlist.directions[(inst, pin)] != "OUTPUT":
+                    stack.append(input_net)
+        return seen
+
+    frontier = {net for net in candidates if not (fanin(revision, net) - {net}) & candidates}
+    log(f"substitution: {len(candidates)} named nets changed, {len(frontier)} nearest the change: "
+        + ", ".join(sorted(frontier)[:8]))
+
+    # Base fan-out of each net, through combinational cells
+    fanout_endpoints = {}
+    endpoint_of = {(inst, pin): key for key, (inst, pin, net) in base.endpoints.items()}
+
+    def base_fanout(root):
+        found = set()
+        seen = set()
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in base.netlist.net_loads.get(net, []):
+                if (inst, pin) in endpoint_of:
+                    found.add(endpoint_of[(inst, pin)])
+                elif inst != "port":
+                    for out_pin, out_net in base.netlist.pins[inst].items():
+                        if base.netlist.directions[(inst, out_pin)] == "OUTPUT" and out_net in base.functions:
+                            stack.append(out_net)
+            if ("port", net) in endpoint_of:
+                found.add(endpoint_of[("port", net)])
+        return found
+
+    # A net that reaches a scan input or an uncompared port stays as it is
+    def reaches_scan(root):
+        seen = set()
+        stack = [root]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in base.netlist.net_loads.get(net, []):
+                if inst == "port" or (pin in SCAN_PINS and base.netlist.masters[inst].startswith("SDFH")):
+                    if (inst, pin) not in endpoint_of:
+                        return True
+                elif (inst, pin) not in endpoint_of:
+                    for out_pin, out_net in base.netlist.pins[inst].items():
+                        if base.netlist.directions[(inst, out_pin)] == "OUTPUT" and out_net in base.functions:
+                            stack.append(out_net)
+        return False
+
+    for net in list(frontier):
+        fanout_endpoints[net] = base_fanout(net)
+        if not fanout_endpoints[net] or reaches_scan(net):
+            frontier.discard(net)
+
+    chosen = set(frontier)
+    for attempt in range(6):
+        if not chosen:
+            break
+        overrides = {net: revision_values[net] for net in chosen}
+        values = base.simulate(dict(source_values), overrides)
+        covered = set().union(*(fanout_endpoints[net] for net in chosen))
+        bad = set()
+        pairs = {}
+        for key in sorted(covered):
+            if key not in revision.endpoints or key in new_endpoints:
+                continue
+            base_net = base.endpoints[key][2]
+            revision_net = revision.endpoints[key][2]
+            if values.get(base_net, 0) != revision_values.get(revision_net, 0):
+                bad.add(key)
+            else:
+                pairs[f"x{len(pairs)}"] = (base_net, revision_net, key)
+        if not bad:
+            unproven = prove(base, revision, {name: entry[:2] for name, entry in pairs.items()}, folder,
+                             f"substitute{attempt}", {net: net for net in chosen})
+            bad = {pairs[name][2] for name in unproven}
+        if not bad:
+            break
+        dropped = {net for net in chosen if fanout_endpoints[net] & bad}
+        log(f"substitution: {len(bad)} endpoints differ, {len(dropped)} nets dropped")
+        chosen -= dropped
+    else:
+        chosen = set()
+    rectified = set().union(*(fanout_endpoints[net] for net in chosen)) if chosen else set()
+    for key in list(changed):
+        if key in rectified:
+            del changed[key]
+    log(f"substitution: {len(chosen)} nets take new drivers, {len(rectified)} endpoints keep their base cones, "
+        f"{len(changed)} endpoints still copied")
+    return {net: net for net in sorted(chosen)}
 
 
 def main():
@@ -451,6 +589,8 @@ def main():
         key = names[name]
         changed[key] = same.pop(key)[1]
     log(f"changed endpoints: {len(changed)}")
+    substitutes = find_substitutes(base, revision, source_values, base_values, revision_values, changed,
+                                   new_endpoints, options.folder)
 
     # Index the base nets by value
     # Constant and clock nets are left out, so a rare function is rebuilt
@@ -464,6 +604,23 @@ def main():
             continue
         by_value[value].append(net)
     base_source_net = {key: net for net, key in base.sources.items()}
+
+    # Nets downstream of a substituted net change too, so none may be reused
+    downstream = set()
+    stack = list(substitutes)
+    while stack:
+        net = stack.pop()
+        if net in downstream:
+            continue
+        downstream.add(net)
+        for inst, pin in base.netlist.net_loads.get(net, []):
+            if inst == "port":
+                continue
+            for out_pin, out_net in base.netlist.pins[inst].items():
+                if base.netlist.directions[(inst, out_pin)] == "OUTPUT" and out_net in base.functions:
+                    stack.append(out_net)
+    for value in list(by_value):
+        by_value[value] = [net for net in by_value[value] if net not in downstream]
 
     # Copy the changed cones, reusing base nets where they prove equal
     refused = set()
@@ -513,6 +670,8 @@ def main():
 
         for key, net in changed.items():
             map_net(net)
+        for base_net, net in substitutes.items():
+            map_net(net)
         pairs = {f"r{index}": (base_net, net) for index, (net, base_net) in enumerate(sorted(reused.items()))}
         unproven = prove(base, revision, pairs, options.folder, f"reuse{attempt}")
         if not unproven:
@@ -524,10 +683,10 @@ def main():
     else:
         raise SystemExit("reused nets still unproved after 8 attempts")
     log(f"copied {len(new_cells)} cells, reused {len(reused)} base nets")
-    write_patch(options, base, revision, changed, mapping, new_cells, new_endpoints, cells)
+    write_patch(options, base, revision, changed, mapping, new_cells, new_endpoints, cells, substitutes)
 
 
-def write_patch(options, base, revision, changed, mapping, new_cells, new_endpoints, cells):
+def write_patch(options, base, revision, changed, mapping, new_cells, new_endpoints, cells, substitutes):
     netlist = revision.netlist
     prefix = options.prefix
     new_nets = {}
@@ -582,6 +741,17 @@ def write_patch(options, base, revision, changed, mapping, new_cells, new_endpoi
         reconnect.append((inst, pin, old_net, target))
         loads[old_net].discard((inst, pin))
         loads[target].add((inst, pin))
+
+    # Hand every load of a substituted net to its new driver
+    moved = {(inst, pin) for inst, pin, old_net, target in reconnect}
+    for base_net, net in sorted(substitutes.items()):
+        target = net_name(mapping[net])
+        for inst, pin in sorted(base.netlist.net_loads.get(base_net, [])):
+            if (inst, pin) in moved:
+                continue
+            reconnect.append((inst, pin, base_net, target))
+            loads[base_net].discard((inst, pin))
+            loads[target].add((inst, pin))
     connections = []
     for inst in list(new_cells) + list(new_flops):
         for pin, net in sorted(netlist.pins[inst].items()):

@@ -47,7 +47,9 @@ proc destroy_changed_wires {before} {
 
 # Legalize with every other cell locked
 # Only the cells named here, and any cell whose master differs from the base,
-# may move. Each cell gets its own status back afterwards.
+# may move. Each cell gets its own status back afterwards. The movable cells
+# keep a site free on each side, since a new cell that abutted an untouched
+# flop left its scan pin without an access point (DRT-1231).
 proc legalize {movable} {
   global base_masters
   set block [ord::get_db_block]
@@ -72,7 +74,13 @@ proc legalize {movable} {
     lappend held [list $inst $status]
     $inst setPlacementStatus LOCKED
   }
+  foreach name [dict keys $free] {
+    dpl::set_padding_inst [$block findInst $name] 1 1
+  }
   detailed_placement
+  foreach name [dict keys $free] {
+    dpl::set_padding_inst [$block findInst $name] 0 0
+  }
   foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
@@ -93,6 +101,23 @@ proc route_changed {tag} {
   append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   pin_access {*}$access
+
+  # Take up the wires of nets at pins left without an access point
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$iterm getPrefAccessPoints]]} {
+        continue
+      }
+      puts "eco: $tag: no access point at [$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_${tag}_drc.rpt -verbose 1] $access]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
@@ -123,8 +148,12 @@ proc route_changed {tag} {
 
 # Extract a routed database in a session of its own
 # extract_parasitics drops the router's patches from the database that it
-# reads, and the wires must stay whole for the next round.
+# reads, and the wires must stay whole for the next round. Nets that repair
+# changes get placement estimates, because the incremental router's trees
+# missed pins of new nets (RSZ-0074) when repair took its estimates from
+# them.
 proc extract_all {stem} {
+  estimate_parasitics -placement
   set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$stem.odb
   set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$stem.spef
   set ::env(EXTRACT_RULES) $::env(RCX_RULES)
@@ -378,10 +407,12 @@ route_changed patch
 orfs_write_db $results/5_2_route_patch.odb
 
 # Repair on the extracted wires at both corners
-extract_all 5_2_route_patch
-report_figures patched
+# The incremental router starts first, since starting it moved the
+# resizer's estimates back onto global routes.
 set before [net_pins]
 global_route -start_incremental
+extract_all 5_2_route_patch
+report_figures patched
 eco_repair
 legalize $::eco_new_cells
 set changed [destroy_changed_wires $before]
