@@ -55,6 +55,11 @@ ECO_STAGE_ENV = ECO_LOG=$(1) ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
+ECO_PRE_STAGE = $(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log) \
+  ECO_PATCH=$(ECO_PRE_RESULTS)/patch/patch.tcl ECO_BASE_DUMP=$(ECO_PRE_RESULTS)/patch/base.dump \
+  ECO_BASE_CHAINS=$(ECO_PRE_BUILD)/scan_chains.txt \
+  $(ECO_PRE_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+
 pre_sketch-eco:
 	test -f $(ECO_PRE_BASE)/6_final.odb
 	test -f $(ECO_PRE_RESULTS)/1_synth.odb
@@ -69,8 +74,13 @@ pre_sketch-eco:
 	  --liberty $$($(ECO_PRE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
 	  --folder $(ECO_PRE_RESULTS)/patch --prefix $(ECO_REVISION) \
 	  --tcl $(ECO_PRE_RESULTS)/patch/patch.tcl --report $(ECO_PRE_RESULTS)/patch/patch.rpt
-	$(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log) ECO_PATCH=$(ECO_PRE_RESULTS)/patch/patch.tcl ECO_BASE_CHAINS=$(ECO_PRE_BUILD)/scan_chains.txt \
-	  $(ECO_PRE_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ECO_PRE_STAGE)
+	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
+
+# Repair and route again from the patched and routed database
+pre_sketch-eco-repair:
+	test -f $(ECO_PRE_RESULTS)/5_2_route_patch.odb
+	ECO_RESUME=1 $(ECO_PRE_STAGE)
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
 # Fill, final report and GDS
@@ -137,7 +147,7 @@ ECO_TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   PRE_SKETCH_CLOCK_LOG=$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/6_report.log \
   ADDITIONAL_GDS=$(ECO_PRE_RESULTS)/6_final.gds
 
-.PHONY: wolffish_pre-eco-synth wolffish_pre-eco wolffish_pre-eco-final wolffish_pre-eco-check \
+.PHONY: wolffish_pre-eco-synth wolffish_pre-eco wolffish_pre-eco-repair pre_sketch-eco-repair wolffish_pre-eco-final wolffish_pre-eco-check \
   wolffish_pre-eco-signoff eco eco-signoff test-eco-check
 
 # Synthesize the revision against the revised partition's views
@@ -148,6 +158,11 @@ wolffish_pre-eco-synth:
 	done
 	rm -f $(ECO_TOP_RESULTS)/1_*
 	$(ECO_TOP_ORFS) synth
+
+ECO_TOP_STAGE = $(call ECO_STAGE_ENV,$(ECO_TOP_BUILD)/logs/asap7/wolffish_pre/$(ECO_REVISION)/5_2_route_eco.log) \
+  ECO_PATCH=$(ECO_TOP_RESULTS)/patch/patch.tcl ECO_BASE_DUMP=$(ECO_TOP_RESULTS)/patch/base.dump \
+  ECO_BASE_CHAINS=$(ECO_TOP_BUILD)/scan_chains.txt \
+  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
 wolffish_pre-eco:
 	test -f $(ECO_TOP_BASE)/6_final.odb
@@ -163,9 +178,12 @@ wolffish_pre-eco:
 	  --liberty $$($(ECO_TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
 	  --folder $(ECO_TOP_RESULTS)/patch --prefix $(ECO_REVISION) \
 	  --tcl $(ECO_TOP_RESULTS)/patch/patch.tcl --report $(ECO_TOP_RESULTS)/patch/patch.rpt
-	$(call ECO_STAGE_ENV,$(ECO_TOP_BUILD)/logs/asap7/wolffish_pre/$(ECO_REVISION)/5_2_route_eco.log) \
-	  ECO_PATCH=$(ECO_TOP_RESULTS)/patch/patch.tcl ECO_BASE_CHAINS=$(ECO_TOP_BUILD)/scan_chains.txt \
-	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ECO_TOP_STAGE)
+	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
+
+wolffish_pre-eco-repair:
+	test -f $(ECO_TOP_RESULTS)/5_2_route_patch.odb
+	ECO_RESUME=1 $(ECO_TOP_STAGE)
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 
 wolffish_pre-eco-final:

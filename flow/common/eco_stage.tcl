@@ -1,13 +1,20 @@
 # Functional ECO on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_BASE_ODB) $::env(ECO_BASE_SDC)
+# ECO_RESUME starts again from the patched and routed database of an earlier run
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
+load_design [expr {$resume ? "5_2_route_patch.odb" : $::env(ECO_BASE_ODB)}] $::env(ECO_BASE_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(PRE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set_thread_count 4
+
+# Keep the flow's cell list
+# A script run by the flow's run target gets no set_dont_use, so repair
+# would take the weak *xp* cells that every stage before it refused.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Record each net's pins, to find the nets whose wires must go
 proc net_pins {} {
@@ -46,8 +53,8 @@ proc destroy_changed_wires {before} {
 }
 
 # Legalize with every other cell locked
-# Only the cells named here, and any cell whose master differs from the base,
-# may move. Each cell gets its own status back afterwards. The movable cells
+# Only the cells named here, cells that the base lacks and cells whose master
+# differs from the base may move. Each cell gets its own status back afterwards. The movable cells
 # keep a site free on each side, since a new cell that abutted an untouched
 # flop left its scan pin without an access point (DRT-1231).
 proc legalize {movable} {
@@ -63,7 +70,7 @@ proc legalize {movable} {
     if {[dict exists $free $name]} {
       continue
     }
-    if {[dict exists $base_masters $name] && [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $base_masters $name] || [dict get $base_masters $name] ne [[$inst getMaster] getName]} {
       dict set free $name 1
       continue
     }
@@ -119,6 +126,20 @@ proc route_changed {tag} {
     }
   }
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_${tag}_drc.rpt -verbose 1] $access]
+
+  # Take up at once the nets at which an earlier run stopped
+  set known $::env(RESULTS_DIR)/eco_no_access.txt
+  if {[file exists $known]} {
+    set channel [open $known]
+    foreach name [split [string trim [read $channel]] "\n"] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$name ne "" && $net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $tag: wires of $name taken up, as an earlier run stopped there"
+      }
+    }
+    close $channel
+  }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
       break
@@ -138,6 +159,9 @@ proc route_changed {tag} {
         odb::dbWire_destroy [$net getWire]
         puts "eco: $tag attempt $attempt stopped at $pin, wires of [$net getName] taken up"
       }
+      set channel [open $known a]
+      puts $channel [$net getName]
+      close $channel
     }
   }
   set_thread_count 4
@@ -185,226 +209,250 @@ proc eco_repair {} {
   repair_design -verbose
   set arguments {}
   append_env_var arguments SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
+
+  # Time changed nets on placement estimates
+  # repair_timing takes the changed nets of a routed design from the
+  # incremental router, which has no trees for the nets of a loaded database
+  # (RSZ-0074). design_is_routed answers no while it runs, so the estimates
+  # come from placement.
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  est::set_parasitics_src placement
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$arguments -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$arguments -verbose
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
 }
 
-# Record the base cells
+# Record the base cells from the dump of the base database
 set base_masters [dict create]
 set base_places [dict create]
-foreach inst [$block getInsts] {
-  dict set base_masters [$inst getName] [[$inst getMaster] getName]
-  dict set base_places [$inst getName] [$inst getLocation]
+set channel [open $::env(ECO_BASE_DUMP)]
+foreach line [split [read $channel] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "inst"} {
+    lassign $fields kind name master x y
+    dict set base_masters $name $master
+    dict set base_places $name [list $x $y]
+  }
 }
+close $channel
 set base_count [dict size $base_masters]
 
-# Free the fill sites and start the incremental router
-remove_fillers
-source $::env(FASTROUTE_TCL)
-set before [net_pins]
-global_route -start_incremental
+if {!$resume} {
+  # Free the fill sites and start the incremental router
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  set before [net_pins]
+  global_route -start_incremental
 
-# Apply the functional patch
-source $::env(ECO_PATCH)
-global_connect
-puts "eco: patch adds [llength $::eco_new_cells] cells and moves [llength $::eco_changed_endpoints] endpoints"
+  # Apply the functional patch
+  source $::env(ECO_PATCH)
+  global_connect
+  puts "eco: patch adds [llength $::eco_new_cells] cells and moves [llength $::eco_changed_endpoints] endpoints"
 
-# Place the new cells at the mean of what they connect to
-# Each pass moves every new cell to the mean of its placed neighbours and of
-# the other new cells as last placed, so that chains of new gates spread
-# between their ends.
-set dbu [$block getDbUnitsPerMicron]
-set new_set [dict create]
-foreach name $::eco_new_cells {
-  dict set new_set $name 1
-}
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set core [$block getCoreArea]
-set estimate [dict create]
-foreach name $::eco_new_cells {
-  dict set estimate $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-}
-for {set pass 0} {$pass < 30} {incr pass} {
-  set next [dict create]
+  # Place the new cells at the mean of what they connect to
+  # Each pass moves every new cell to the mean of its placed neighbours and of
+  # the other new cells as last placed, so that chains of new gates spread
+  # between their ends.
+  set dbu [$block getDbUnitsPerMicron]
+  set new_set [dict create]
   foreach name $::eco_new_cells {
-    set inst [$block findInst $name]
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set other_name [[$other getInst] getName]
-        if {$other_name eq $name} {
+    dict set new_set $name 1
+  }
+  proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set core [$block getCoreArea]
+  set estimate [dict create]
+  foreach name $::eco_new_cells {
+    dict set estimate $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  }
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set next [dict create]
+    foreach name $::eco_new_cells {
+      set inst [$block findInst $name]
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
           continue
         }
-        if {[dict exists $new_set $other_name]} {
-          lassign [dict get $estimate $other_name] x y
-        } else {
-          lassign [inst_centre [$other getInst]] x y
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name eq $name} {
+            continue
+          }
+          if {[dict exists $new_set $other_name]} {
+            lassign [dict get $estimate $other_name] x y
+          } else {
+            lassign [inst_centre [$other getInst]] x y
+          }
+          lappend xs $x
+          lappend ys $y
         }
-        lappend xs $x
-        lappend ys $y
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
       }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[llength $xs]} {
+        dict set next $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+      } else {
+        dict set next $name [dict get $estimate $name]
       }
     }
-    if {[llength $xs]} {
-      dict set next $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    } else {
-      dict set next $name [dict get $estimate $name]
-    }
+    set estimate $next
   }
-  set estimate $next
-}
-dict for {name xy} $estimate {
-  set inst [$block findInst $name]
-  lassign $xy x y
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
+  dict for {name xy} $estimate {
+    set inst [$block findInst $name]
+    lassign $xy x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
 
-# Trace a clock net back to its port or clock gate
-# Buffers and inverters of the tree are passed through.
-set root_cache [dict create]
-proc clock_root {net} {
-  global root_cache
-  set start [$net getName]
-  if {[dict exists $root_cache $start]} {
-    return [dict get $root_cache $start]
-  }
-  set root ""
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        set root port:[$bterm getName]
+  # Trace a clock net back to its port or clock gate
+  # Buffers and inverters of the tree are passed through.
+  set root_cache [dict create]
+  proc clock_root {net} {
+    global root_cache
+    set start [$net getName]
+    if {[dict exists $root_cache $start]} {
+      return [dict get $root_cache $start]
+    }
+    set root ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          set root port:[$bterm getName]
+        }
+        break
       }
-      break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root inst:[$inst getName]
+        break
+      }
+      if {![regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set root inst:[$inst getName]
-      break
-    }
-    if {![regexp {^(BUF|INV|CLKBUF|HB)} $master]} {
-      break
-    }
-    set net [[$inst findITerm A] getNet]
+    dict set root_cache $start $root
+    return $root
   }
-  dict set root_cache $start $root
-  return $root
-}
 
-# Read the base chains
-set chains [dict create]
-set chain_of [dict create]
-set channel [open $::env(ECO_BASE_CHAINS)]
-foreach line [split [read $channel] "\n"] {
-  # Names keep their backslashes, so the line is split by pattern, not as a list
-  if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s+([01])\s+(\S+)$} [string trim $line] -> index slot name inverting clock]} {
-    continue
-  }
-  dict lappend chains $index [list $name $clock]
-  if {![string match scan_out* $name]} {
-    dict set chain_of $name $index
-  }
-}
-close $channel
-set chain_count [dict size $chains]
-
-# Hang each new flop on its nearest neighbour's clock leaf and chain
-# The neighbour is the nearest flop of the same clock root. The new flop
-# takes the neighbour's clock and scan enable nets and enters the chain just
-# ahead of it, so the scan ports stay where they are.
-set flops {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $new_set $name] || [$inst findITerm SI] eq "NULL" || ![dict exists $chain_of $name]} {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL"} {
-    continue
-  }
-  lappend flops [list $inst [clock_root $clock_net] {*}[inst_centre $inst]]
-}
-foreach entry $::eco_new_flops {
-  lassign $entry name root
-  set flop [$block findInst $name]
-  lassign [dict get $estimate $name] x y
-  set best ""
-  set best_distance ""
-  foreach candidate $flops {
-    lassign $candidate inst candidate_root cx cy
-    if {$candidate_root ne $root} {
+  # Read the base chains
+  set chains [dict create]
+  set chain_of [dict create]
+  set channel [open $::env(ECO_BASE_CHAINS)]
+  foreach line [split [read $channel] "\n"] {
+    # Names keep their backslashes, so the line is split by pattern, not as a list
+    if {![regexp {^(\d+)\s+(\d+)\s+(\S+)\s+([01])\s+(\S+)$} [string trim $line] -> index slot name inverting clock]} {
       continue
     }
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    dict lappend chains $index [list $name $clock]
+    if {![string match scan_out* $name]} {
+      dict set chain_of $name $index
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 972 "eco: no placed flop on clock root $root for $name"
-  }
-  set neighbour [$best getName]
-  set leaf [[$best findITerm CLK] getNet]
-  if {[$leaf getFirstOutput] eq "NULL"} {
-    utl::error FLW 973 "eco: $neighbour hangs on the clock port itself, not on a leaf of the tree"
-  }
-  [$flop findITerm CLK] connect $leaf
-  [$flop findITerm SE] connect [[$best findITerm SE] getNet]
-  set scan_net [[$best findITerm SI] getNet]
-  [$flop findITerm SI] connect $scan_net
-  [$best findITerm SI] disconnect
-  [$best findITerm SI] connect [[$flop findITerm QN] getNet]
+  close $channel
+  set chain_count [dict size $chains]
 
-  set index [dict get $chain_of $neighbour]
-  set members [dict get $chains $index]
-  set at [lsearch -exact -index 0 $members $neighbour]
-  dict set chains $index [linsert $members $at [list $name [lindex [lindex $members $at] 1]]]
-  dict set chain_of $name $index
-  puts [format "eco: %s on leaf %s, chain %d ahead of %s, %.1f um away" $name [$leaf getName] $index \
-    $neighbour [expr {$best_distance / double($dbu)}]]
-}
-
-# Write the chain record
-set channel [open $::env(SCAN_CHAINS_FILE) w]
-puts $channel "# chain position instance inverting clock"
-puts $channel "# Names as in the database. Position 0 takes scan_in\[chain\], and an inverting link takes the QN of the position before."
-foreach index [lsort -integer [dict keys $chains]] {
-  set position 0
-  foreach member [dict get $chains $index] {
-    lassign $member name clock
-    puts $channel "$index $position $name [expr {$position > 0}] $clock"
-    incr position
+  # Hang each new flop on its nearest neighbour's clock leaf and chain
+  # The neighbour is the nearest flop of the same clock root. The new flop
+  # takes the neighbour's clock and scan enable nets and enters the chain just
+  # ahead of it, so the scan ports stay where they are.
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_set $name] || [$inst findITerm SI] eq "NULL" || ![dict exists $chain_of $name]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    lappend flops [list $inst [clock_root $clock_net] {*}[inst_centre $inst]]
   }
-}
-close $channel
-if {[dict size $chains] != $chain_count} {
-  utl::error FLW 974 "eco: [dict size $chains] chains, the base has $chain_count"
-}
-puts "eco: $chain_count chains written to $::env(SCAN_CHAINS_FILE)"
+  foreach entry $::eco_new_flops {
+    lassign $entry name root
+    set flop [$block findInst $name]
+    lassign [dict get $estimate $name] x y
+    set best ""
+    set best_distance ""
+    foreach candidate $flops {
+      lassign $candidate inst candidate_root cx cy
+      if {$candidate_root ne $root} {
+        continue
+      }
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 972 "eco: no placed flop on clock root $root for $name"
+    }
+    set neighbour [$best getName]
+    set leaf [[$best findITerm CLK] getNet]
+    if {[$leaf getFirstOutput] eq "NULL"} {
+      utl::error FLW 973 "eco: $neighbour hangs on the clock port itself, not on a leaf of the tree"
+    }
+    [$flop findITerm CLK] connect $leaf
+    [$flop findITerm SE] connect [[$best findITerm SE] getNet]
+    set scan_net [[$best findITerm SI] getNet]
+    [$flop findITerm SI] connect $scan_net
+    [$best findITerm SI] disconnect
+    [$best findITerm SI] connect [[$flop findITerm QN] getNet]
 
-# Legalize the new cells and route what changed
-legalize $::eco_new_cells
-set changed [destroy_changed_wires $before]
-puts "eco: $changed nets to route"
-global_route -end_incremental
-global_connect
-route_changed patch
-orfs_write_db $results/5_2_route_patch.odb
+    set index [dict get $chain_of $neighbour]
+    set members [dict get $chains $index]
+    set at [lsearch -exact -index 0 $members $neighbour]
+    dict set chains $index [linsert $members $at [list $name [lindex [lindex $members $at] 1]]]
+    dict set chain_of $name $index
+    puts [format "eco: %s on leaf %s, chain %d ahead of %s, %.1f um away" $name [$leaf getName] $index \
+      $neighbour [expr {$best_distance / double($dbu)}]]
+  }
+
+  # Write the chain record
+  set channel [open $::env(SCAN_CHAINS_FILE) w]
+  puts $channel "# chain position instance inverting clock"
+  puts $channel "# Names as in the database. Position 0 takes scan_in\[chain\], and an inverting link takes the QN of the position before."
+  foreach index [lsort -integer [dict keys $chains]] {
+    set position 0
+    foreach member [dict get $chains $index] {
+      lassign $member name clock
+      puts $channel "$index $position $name [expr {$position > 0}] $clock"
+      incr position
+    }
+  }
+  close $channel
+  if {[dict size $chains] != $chain_count} {
+    utl::error FLW 974 "eco: [dict size $chains] chains, the base has $chain_count"
+  }
+  puts "eco: $chain_count chains written to $::env(SCAN_CHAINS_FILE)"
+
+  # Legalize the new cells and route what changed
+  legalize $::eco_new_cells
+  set changed [destroy_changed_wires $before]
+  puts "eco: $changed nets to route"
+  global_route -end_incremental
+  global_connect
+  route_changed patch
+  orfs_write_db $results/5_2_route_patch.odb
+} else {
+  set ::eco_new_cells [lmap inst [$block getInsts] {expr {[dict exists $base_masters [$inst getName]] ? [continue] : [$inst getName]}}]
+  puts "eco: resumed from 5_2_route_patch.odb with [llength $::eco_new_cells] new cells"
+}
 
 # Repair on the extracted wires at both corners
 # The incremental router starts first, since starting it moved the
