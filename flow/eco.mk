@@ -111,7 +111,7 @@ pre_sketch-eco-check:
 	  SCAN_PRE_CHAINS=$(ECO_PRE_BUILD)/scan_chains_$(ECO_REVISION).txt CHECKS_SCAN_DIR=$(ECO_DIR)/scan_shift
 
 # The ECO check must refuse a revision with a clock buffer of its own, a
-# missing strap and a cut chain
+# missing strap, a cut chain and a missing chain port
 ECO_BAD = $(ECO_DIR)/tests/eco_bad_revision
 test-eco-check:
 	mkdir -p $(ECO_DIR)/tests
@@ -122,7 +122,7 @@ test-eco-check:
 	  > $(ECO_BAD).log; echo "check_eco exit $$?" >> $(ECO_BAD).log
 	cat $(ECO_BAD).log
 	status=0; \
-	for item in grid clock_cells clock_leaves chain_trace; do \
+	for item in grid clock_cells clock_leaves chain_count chain_trace; do \
 	  grep -q "^FAIL $$item:" $(ECO_BAD).log || { echo "test-eco-check: $$item was not refused"; status=1; }; \
 	done; \
 	grep -q "check_eco exit 1" $(ECO_BAD).log || { echo "test-eco-check: the check did not fail"; status=1; }; \

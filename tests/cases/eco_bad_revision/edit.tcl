@@ -35,5 +35,12 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 [[$block findInst $cut] findITerm SI] disconnect
 
+# Drop the last chain's output port
+set last 0
+while {[$block findBTerm "scan_out\[[expr {$last + 1}]\]"] ne "NULL"} {
+  incr last
+}
+odb::dbBTerm_destroy [$block findBTerm "scan_out\[$last\]"]
+
 write_db $::env(ECO_BAD_ODB)
-puts "eco bad revision: clock buffer on $::env(ECO_BAD_FLOP), one VDD shape removed, chain 3 cut at $cut"
+puts "eco bad revision: clock buffer on $::env(ECO_BAD_FLOP), one VDD shape removed, chain 3 cut at $cut, scan_out\[$last\] removed"
