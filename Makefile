@@ -18,6 +18,7 @@ include flow/top.mk
 include tests/checks.mk
 include flow/checks_flat.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Lint the whole design
 lint:

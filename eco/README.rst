@@ -103,3 +103,8 @@ Synthesis of the patched copy, the partition with ``make pre_sketch-synth`` and 
 The partition's counts were taken before the row check was added, which adds no logic. Flop counts of the partition and of ``pre_issue`` after ``proc`` and ``techmap`` in Yosys confirm 14 and 4 new flops, and the partition keeps its 24 clock gates.
 
 Note that most of the partition's difference is not in the changed units. ``u_centre`` gains 166 cells and ``u_regs`` 39, while ``gen_row[3].u_row`` gains 491 and ``gen_row[1].u_row`` loses 26 with unchanged RTL, because a full synthesis maps them differently. In the same way, a synthesis of the top that keeps its hierarchy (``SYNTH_HIERARCHICAL=1``) moved ``pre_issue`` by 74 cells and ``pre_score`` by 106 when two ``always_ff`` blocks of the base ``pre_issue`` were swapped, with no change of function. The physical change must therefore add only the logic of the changed units to the base netlist, or it cannot stay within 2% of a level's instances. The top is synthesized flat, so most of its 81 added cells come from this effect too.
+
+Scripted stages
+---------------
+
+``make eco-tree`` applies the patches in the order of ``eco/series`` to a copy of the tree in ``build/rev1/tree``. ``flow/eco.mk`` holds the stages that build each level's revision from its routed base database: ``pre_sketch-eco`` synthesizes the patched partition, finds the changed registers by a SAT comparison of their cones with the base netlist, brings those cones into ``6_final.odb``, hangs the new flops on existing clock leaves and chains, and routes incrementally, and ``wolffish_pre-eco`` does the same at the top on the revised partition's views. ``signoff/pre_sketch_rev1.toml`` and ``signoff/wolffish_pre_rev1.toml`` are their sign-off configurations with a ``[frozen]`` table against the base. These stages are not part of ``make signoff`` yet, no run record of them exists, and none of their figures has been checked by a full sign-off run.
