@@ -52,7 +52,9 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 ECO_DUMP = ECO_DUMP_ODB=$(1) ECO_DUMP_FILE=$(2) $(ECO_OPENROAD) $(ECO_SCRIPTS)/eco_dump.tcl
 ECO_STAGE_ENV = ECO_LOG=$(1) ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-ECO_SETUP_MARGIN ?= 0
+# Repair takes new wires from placement, which read 14 ps better than the
+# extracted wires in the partition's first round, so setup aims 10 ps high.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 0
 
 ECO_PRE_STAGE = $(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log) \
@@ -77,9 +79,10 @@ pre_sketch-eco:
 	$(ECO_PRE_STAGE)
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
-# Repair and route again from the patched and routed database
+# Repair and route once more from the repaired database
 pre_sketch-eco-repair:
-	test -f $(ECO_PRE_RESULTS)/5_2_route_patch.odb
+	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
+	cp $(ECO_PRE_RESULTS)/5_2_route.odb $(ECO_PRE_RESULTS)/5_2_route_patch.odb
 	ECO_RESUME=1 $(ECO_PRE_STAGE)
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
@@ -131,7 +134,7 @@ test-eco-check:
 
 # Sign-off of the revised partition
 pre_sketch-eco-signoff:
-	signoff run signoff/pre_sketch_$(ECO_REVISION).toml -j 4 --out build/signoff/pre_sketch_$(ECO_REVISION)
+	signoff run signoff/pre_sketch_rev1.toml -D revision=$(ECO_REVISION) -j 4 --out build/signoff/pre_sketch_$(ECO_REVISION)
 
 # Top, on the revised partition's views
 ECO_TOP_BUILD = $(ECO_ROOT)/build/wolffish_pre
@@ -182,7 +185,8 @@ wolffish_pre-eco:
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 
 wolffish_pre-eco-repair:
-	test -f $(ECO_TOP_RESULTS)/5_2_route_patch.odb
+	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
+	cp $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_patch.odb
 	ECO_RESUME=1 $(ECO_TOP_STAGE)
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 
@@ -197,7 +201,7 @@ wolffish_pre-eco-check:
 	  SCAN_TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb SCAN_TOP_CHAINS=$(ECO_TOP_BUILD)/scan_chains_$(ECO_REVISION).txt
 
 wolffish_pre-eco-signoff:
-	signoff run signoff/wolffish_pre_$(ECO_REVISION).toml -j 4 --out build/signoff/wolffish_pre_$(ECO_REVISION)
+	signoff run signoff/wolffish_pre_rev1.toml -D revision=$(ECO_REVISION) -j 4 --out build/signoff/wolffish_pre_$(ECO_REVISION)
 
 # The whole revision, partition first
 eco:

@@ -1,7 +1,7 @@
 # Functional ECO on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_RESUME starts again from the patched and routed database of an earlier run
+# ECO_RESUME starts again from 5_2_route_patch.odb of an earlier run
 set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME)}]
 load_design [expr {$resume ? "5_2_route_patch.odb" : $::env(ECO_BASE_ODB)}] $::env(ECO_BASE_SDC)
 set ::clock_tree_built 1
