@@ -1,0 +1,94 @@
+Revision 1 as ECO stages on the routed databases
+================================================
+
+Revision 1 is built as an engineering change on each level's routed base database (``6_final.odb`` of ``FLOW_VARIANT`` base), written as the ``FLOW_VARIANT`` of the revision in the same ORFS work folder. Floorplan, macros, power grid and clock tree stay as built. The base databases were copied from a clean build of commit ``04ab5c9``. Until the RTL patches of ``eco/`` were in, the stage was developed on a trial patch of the same shape, kept in the build folder: a four-bit ``LIMIT`` register at partition address ``10``, its write flag carried to P6, a copy of *k* loaded there and a registered saturation flag that selects L at P7 (14 flops), and at the top a two-bit slot counter and a gate on ``report_issue`` (3 flops). The partition figures below are from that trial, folder ``rev1``, unless a row says ``rev1real``.
+
+The stage
+---------
+
+``make eco-tree`` copies the committed tree to ``build/rev1/tree`` with ``git archive`` and applies the patches of ``eco/series`` in order with ``patch -p1 --forward``. A reject, or a patch that was applied already, fails the target. It also writes the design files of the revision (``build/rev1/designs/*.json``), whose RTL and bench files are those of the tree.
+
+``make pre_sketch-eco-synth`` synthesizes the tree with the partition's own settings and scan swap. ``make pre_sketch-eco`` then runs three steps:
+
+1. ``eco_dump.tcl`` writes the cells and pins of the base database and of the revision's ``1_synth.odb``.
+2. ``eco_patch.py`` cuts both netlists at every flop, macro, clock gate and port, matches registers by name (Yosys's type suffix dropped), simulates 4,096 random patterns and proves the rest with ABC's ``fraig`` on a miter of every endpoint pair. Each changed endpoint's cone is copied from the revision, and copying stops at base nets that simulate alike and are proved equal. Where a changed net keeps its RTL name in the base (``update_value``, ``read_data``), the new logic drives that net's base loads instead, once every endpoint in its fan-out is proved equal with the substitution, so the sized base logic downstream stays. Dead gates are swept. The result is ``patch/patch.tcl`` and ``patch/patch.rpt``.
+3. ``eco_stage.tcl`` removes the fill, starts the incremental global router, applies the patch, places each new cell at the mean of its neighbours, hangs each new flop on the clock leaf and scan enable of the nearest flop of the same clock root and puts it in that flop's chain just ahead of it, writes ``scan_chains_rev1.txt``, legalizes with every other cell locked, takes up the wires of every net whose pins changed or moved, and routes. It then extracts the routed database in a session of its own, repairs limits, setup (10 ps margin) and hold at both corners, legalizes and routes again, and writes ``5_2_route.odb``.
+
+``make pre_sketch-eco-repair`` runs one more repair and route from ``5_2_route.odb``. ``make pre_sketch-eco-final`` runs the stock fill, final report and GDS, and ``make pre_sketch-eco-views`` writes the LEF and the three Liberty views, one corner a session, into ``build/pre_sketch/views_rev1``. The top has the same targets (``wolffish_pre-eco-synth``, ``-eco``, ``-eco-repair``, ``-eco-final``), on the revised partition's views and GDS. ``make eco`` runs them all in order, and ``make eco-signoff`` runs both levels' sign-off and the own checks.
+
+Causes and fixes
+----------------
+
+The first trial compared the sum with L after the P7 adder, as the plan says not to. Patched, the partition missed setup by 421 ps, and the trial was rewritten to the plan's registered flag.
+
+The first form of the patch copied the whole fan-in cone of every changed register. All 64 ``history_value[0]`` registers of the rows change, so 922 cells were copied and 629 base cells swept, 1,205 nets were routed, and the copied compare logic, which repair had never sized, left setup at -177 ps. With the substitution at named nets, the rows keep their own compare logic and only the new update logic is copied:
+
+.. code-block:: text
+
+   eco_patch: endpoints: 5389 compared, 5387 proved equal, 2 not proved
+   eco_patch: substitution: 20 nets take new drivers, 68 endpoints keep their base cones, 14 endpoints still copied
+   eco_patch: 326 new gates, 14 new flops, 143 endpoints moved, 78 dead gates removed
+
+The router stopped in every run with ``DRT-1231`` at ``gen_row[3].u_row/sweep_counters[27]$_DFF_P_/SI``, an untouched pin far from the new cells, after about 20 minutes. Pin access run before the router found an access point for every pin, and a free site beside each new cell did not help. The stage now takes up that net's wires and runs the router again, and it keeps the net in ``eco_no_access.txt``, so a later run takes it up at once.
+
+Repair on the routed database stopped with ``RSZ-0074`` (no global-route tree for a changed net), because ``repair_timing`` takes a routed design's changed nets from the incremental router. The stage answers ``design_is_routed`` false while repair runs, so changed nets are estimated from placement. Those estimates read 14 ps better than the extracted wires (+3.7 ps against -10.7 ps in the first round), so a second round aimed 10 ps high, and that margin is now the default.
+
+Results of the partition
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``runA``)
+     - Revision, round 1
+     - Revision, round 2
+   * - Setup, SS (final report)
+     - +18.1 ps
+     - -10.7 ps (27 endpoints)
+     - +7.9 ps
+   * - Hold, FF (final report)
+     - +2.6 ps
+     - +0.5 ps
+     - +1.3 ps
+   * - Hold, SS (final report)
+     - +24.9 ps
+     - +10.9 ps
+     - +11.6 ps
+   * - Cells added, removed, resized
+     -
+     - 350, 78, 44
+     - 352, 78, 46
+   * - Cells moved (limit 555, 2% of 27,797)
+     -
+     - 36
+     - 36
+
+The second round's repair resized 3 cells and added 2 buffers, and routed 42 nets with no violation. ``signoff run signoff/pre_sketch_rev1.toml --only frozen,timing,routing`` on that database gave::
+
+   PASS  slack        36 of 36 items passed, 190 s
+   PASS  routing      6 of 6 items passed, 198 s
+   figures: wire_length_um=1.9658e+05 period_ns=1 setup_slack_ns=0.007877 hold_slack_ns=0.001308
+   FAIL  frozen       4 of 6 items passed, 76 s
+           fail clock_tree: 14 changes: u_centre.limit_stage[1]$_SDFF_PP0_ (added), ...
+           fail listed: 1 frozen.except names that match no change: u_regs/saturation*
+
+with ``cells_added=352 cells_removed=78 cells_resized=46 cells_moved=36 nets_rerouted=978``. The two ``frozen`` failures are the configuration's, which then still named the first trial's flops. It now names the new flops of the patches in ``eco/`` (``u_regs.limit_exponent*``, ``u_centre.limit_stage*``, ``u_centre.update_exponent*``, ``u_centre.p6_saturate*``).
+
+``make pre_sketch-eco-check`` passed on the same database::
+
+   PASS grid: 33593 supply shapes, 0 of the base's 33593 missing, 0 added
+   PASS clock_cells: 787 tree cells, 0 added , 0 removed
+   PASS clock_leaves: 14 new sinks, 0 off the base's leaves , 0 base sinks lost
+   PASS chain_count: 16 chains, the base has 16
+   PASS chain_trace: 16 recorded chains, 4253 flops, 0 differ from the record
+   scan shift: pre_sketch, 16 chains, 5411 bits compared, 0 failed
+
+``make test-eco-check`` adds a clock buffer in front of a new flop, removes one VDD strap shape, cuts chain 3 and removes ``scan_out[15]``, and the check refused all of it::
+
+   FAIL grid: 33592 supply shapes, 1 of the base's 33593 missing, 0 added
+   FAIL clock_cells: 788 tree cells, 1 added eco_bad_clock_buffer, 0 removed
+   FAIL clock_leaves: 14 new sinks, 1 off the base's leaves ...
+   FAIL chain_count: 15 chains, the base has 16
+   FAIL chain_trace: 16 recorded chains, 4253 flops, 2 differ from the record ...
+   test-eco-check: pass, the bad revision was refused
