@@ -50,7 +50,7 @@ pre_sketch-eco-synth:
 # Patch, place, clock, stitch, route and repair on the base database
 ECO_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 ECO_DUMP = ECO_DUMP_ODB=$(1) ECO_DUMP_FILE=$(2) $(ECO_OPENROAD) $(ECO_SCRIPTS)/eco_dump.tcl
-ECO_STAGE_ENV = ECO_LOG=$(1) ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
+ECO_STAGE_ENV = ECO_LOG=$(1) $(if $(ECO_REROUTE),ECO_REROUTE='$(ECO_REROUTE)') ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 # Repair takes new wires from placement, which read 14 ps better than the
 # extracted wires in the partition's first round, so setup aims 10 ps high.
@@ -80,6 +80,7 @@ pre_sketch-eco:
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
 # Repair and route once more from the repaired database
+# ECO_REROUTE can name nets whose wires go as well.
 pre_sketch-eco-repair:
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 	cp $(ECO_PRE_RESULTS)/5_2_route.odb $(ECO_PRE_RESULTS)/5_2_route_patch.odb

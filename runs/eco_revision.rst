@@ -92,3 +92,39 @@ with ``cells_added=352 cells_removed=78 cells_resized=46 cells_moved=36 nets_rer
    FAIL chain_count: 15 chains, the base has 16
    FAIL chain_trace: 16 recorded chains, 4253 flops, 2 differ from the record ...
    test-eco-check: pass, the bad revision was refused
+
+Results of the top
+------------------
+
+The top's trial was built on the trial partition's views (``views_rev1``, whose LEF equals the base's) with ``make wolffish_pre-eco-synth wolffish_pre-eco wolffish_pre-eco-final``. Here no changed net keeps its RTL name, so every changed endpoint's cone was copied:
+
+.. code-block:: text
+
+   eco_patch: endpoints: 2794 compared, 2786 proved equal, 8 not proved
+   eco_patch: 112 new gates, 3 new flops, 35 endpoints moved, 90 dead gates removed
+   eco: u_issue.slot_phase\[0\]$_SDFF_PP0_ on leaf clknet_leaf_16_clk_core_regs, chain 66 ahead of u_config.counters\[67\]$_SDFFE_PP0P_, 0.9 um away
+
+The router stopped once with ``DRT-1231``, at ``u_tenant.gen_write_stage[3].data_in[5]$_DFF_P_/SE`` on the scan enable net ``net4173``, and passed on the second run. The patched layout missed setup by 17.5 ps at ``u_fifo.u_read.read_pointer[6]``, and repair met it with one threshold swap, which needed no routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``runA``)
+     - Revision
+   * - Setup, SS (final report)
+     - +2.1 ps
+     - +2.3 ps
+   * - Hold, FF (final report)
+     - +6.4 ps
+     - +7.7 ps
+   * - Cells added, removed, resized, moved (limit 234, 2% of 11,703)
+     -
+     - 115, 90, 0, 0
+
+``signoff run signoff/wolffish_pre_rev1.toml -D revision=rev1 --only frozen,timing,routing`` passed ``slack`` (setup +10.4 ps, hold +11.0 ps) and failed on three nets left open by the router's second run::
+
+   FAIL  routing      5 of 6 items passed, 170 s
+           fail opens: 3 of 12223 signal nets open: _00073_ (rev1_g100/A on M1 at 104.355 27.971 um does not reach _08931_/A), rev1_n101 (...), rev1_n103 (...)
+
+The stopped run had left wires of the changed nets half written, and the second run took them as routed. The stage now takes up every changed net's wires again before it runs the router a second time, and ``ECO_REROUTE`` names nets to take up in a repair round. ``frozen`` failed on the configuration's flop names, which are those of the patches in ``eco/`` and not the trial's. ``make wolffish_pre-eco-check`` passed, with 3 new sinks on the base's leaves, 72 chains, and 24,555 bits shifted through every chain with no mismatch.

@@ -39,17 +39,17 @@ proc net_pins {} {
 # Take up the wires of every net whose pins changed or moved
 proc destroy_changed_wires {before} {
   set block [ord::get_db_block]
-  set changed 0
+  set ::eco_changed_nets {}
   dict for {name pins} [net_pins] {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      incr changed
+      lappend ::eco_changed_nets $name
     }
   }
-  return $changed
+  return [llength $::eco_changed_nets]
 }
 
 # Legalize with every other cell locked
@@ -127,18 +127,23 @@ proc route_changed {tag} {
   }
   set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_2_route_${tag}_drc.rpt -verbose 1] $access]
 
-  # Take up at once the nets at which an earlier run stopped
+  # Take up at once the nets at which an earlier run stopped, and those that
+  # ECO_REROUTE names
   set known $::env(RESULTS_DIR)/eco_no_access.txt
+  set names [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
   if {[file exists $known]} {
     set channel [open $known]
-    foreach name [split [string trim [read $channel]] "\n"] {
+    lappend names {*}[split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  if {[llength $names]} {
+    foreach name $names {
       set net [[ord::get_db_block] findNet $name]
       if {$name ne "" && $net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "eco: $tag: wires of $name taken up, as an earlier run stopped there"
+        puts "eco: $tag: wires of $name taken up before routing"
       }
     }
-    close $channel
   }
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
@@ -150,6 +155,14 @@ proc route_changed {tag} {
     set channel [open $::env(ECO_LOG)]
     set text [read $channel]
     close $channel
+    # The stopped run can leave wires of the changed nets half written, and
+    # the top had three opens after a retry, so they all go again.
+    foreach name $::eco_changed_nets {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
     foreach {match pin} $pins {
       set split [string last / $pin]
@@ -467,7 +480,7 @@ set changed [destroy_changed_wires $before]
 puts "eco: $changed nets to route after repair"
 global_route -end_incremental
 global_connect
-if {$changed > 0} {
+if {$changed > 0 || [info exists ::env(ECO_REROUTE)]} {
   route_changed repair
 }
 orfs_write_db $results/5_2_route.odb
