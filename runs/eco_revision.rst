@@ -128,3 +128,30 @@ The router stopped once with ``DRT-1231``, at ``u_tenant.gen_write_stage[3].data
            fail opens: 3 of 12223 signal nets open: _00073_ (rev1_g100/A on M1 at 104.355 27.971 um does not reach _08931_/A), rev1_n101 (...), rev1_n103 (...)
 
 The stopped run had left wires of the changed nets half written, and the second run took them as routed. The stage now takes up every changed net's wires again before it runs the router a second time, and ``ECO_REROUTE`` names nets to take up in a repair round. ``frozen`` failed on the configuration's flop names, which are those of the patches in ``eco/`` and not the trial's. ``make wolffish_pre-eco-check`` passed, with 3 new sinks on the base's leaves, 72 chains, and 24,555 bits shifted through every chain with no mismatch.
+
+A repair round with ``ECO_REROUTE`` naming the three nets (``make wolffish_pre-eco-repair``, setup margin 10 ps) swapped the threshold of 2 cells, routed 4 nets with no router violation and gave setup +11.1 ps at SS and hold +7.1 ps at FF in the final report, with 115 cells added and 2 moved. The log shows no wire taken up for the three named nets, so whether they are now routed rests on the sign-off run of that database, which had not ended when this record was written.
+
+The patches of ``eco/``
+-----------------------
+
+The patches of ``eco/series`` came in while the trial runs were under way. They were applied in folder ``rev1real`` (``make eco-tree pre_sketch-eco-synth pre_sketch-eco pre_sketch-eco-final ECO_REVISION=rev1real`` with ``ECO_PATCHES`` naming them) and taken through one round at the partition only:
+
+.. code-block:: text
+
+   eco_patch: substitution: 20 nets take new drivers, 68 endpoints keep their base cones, 14 endpoints still copied
+   eco_patch: 272 new gates, 14 new flops, 143 endpoints moved, 65 dead gates removed
+   eco: patched slow max worst slack -105.1 ps at gen_row[0].u_row/history_value[0][14]$_SDFF_PN0_/D
+   eco: 291 cells added, 18 resized, 14 moved, of 71290 base cells with fill
+   final: slow max worst slack -15.3 ps, total -207.9 ps over 31 endpoints
+   final: fast min worst slack 2.7 ps, total 0.0 ps over 0 endpoints
+
+The round ran with a setup margin of 0, from before the 10 ps default, and the stage stopped after writing ``5_2_route.odb`` because its script was edited while it ran. ``make pre_sketch-eco-check ECO_REVISION=rev1real`` passed (grid unchanged, 14 new sinks on the base's leaves, 16 chains, 5,411 bits shifted with no mismatch). The second repair round, which took the trial from -10.7 to +7.9 ps, was not run on it, nor was the top on its views.
+
+Not run or open
+---------------
+
+* The real patches: the partition's second repair round, its views, the top, and every sign-off check but ``frozen``, ``timing`` and ``routing``.
+* The full ``signoff run`` of either revision (``make eco-signoff``), so ``equiv``, ``drc``, ``lvs``, ``levels`` and the benches of the patched RTL are not judged.
+* The router stops with ``DRT-1231`` on untouched pins in every first round, and each stop costs a full run of the router. The cause was not found.
+* The stage has no check of its own for opens after routing. Sign-off's ``routing`` is the only one.
+* At the top no changed net keeps its RTL name, so the changed cones are copied whole there.
