@@ -145,7 +145,14 @@ The patches of ``eco/series`` came in while the trial runs were under way. They 
    final: slow max worst slack -15.3 ps, total -207.9 ps over 31 endpoints
    final: fast min worst slack 2.7 ps, total 0.0 ps over 0 endpoints
 
-The round ran with a setup margin of 0, from before the 10 ps default, and the stage stopped after writing ``5_2_route.odb`` because its script was edited while it ran. ``make pre_sketch-eco-check ECO_REVISION=rev1real`` passed (grid unchanged, 14 new sinks on the base's leaves, 16 chains, 5,411 bits shifted with no mismatch). The second repair round, which took the trial from -10.7 to +7.9 ps, was not run on it, nor was the top on its views.
+``signoff run signoff/pre_sketch_rev1.toml -D revision=rev1real --only frozen,timing,routing`` gave::
+
+   PASS  frozen       6 of 6 items passed, 54 s
+   FAIL  slack        35 of 36 items passed, 138 s
+           fail setup/func/SS: -0.01527 ns (at least 0), u_centre/p6_minimum[6]$_DFF_P_/QN to gen_row[3].u_row/history_value[0][11]$_SDFF_PN0_/D; 31 of 9650 endpoints miss, by 0.2079 ns in all
+   PASS  routing      6 of 6 items passed, 141 s
+
+with ``cells_added=291 cells_removed=65 cells_resized=18 cells_moved=14 nets_rerouted=838``, so 14 cells moved against the 555 allowed, and the configuration's new flops match the patches. The round ran with a setup margin of 0, from before the 10 ps default, and the stage stopped after writing ``5_2_route.odb`` because its script was edited while it ran. ``make pre_sketch-eco-check ECO_REVISION=rev1real`` passed (grid unchanged, 14 new sinks on the base's leaves, 16 chains, 5,411 bits shifted with no mismatch). The second repair round, which took the trial from -10.7 to +7.9 ps, was not run on it, nor was the top on its views.
 
 Not run or open
 ---------------
