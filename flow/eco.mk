@@ -50,13 +50,13 @@ pre_sketch-eco-synth:
 # Patch, place, clock, stitch, route and repair on the base database
 ECO_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 ECO_DUMP = ECO_DUMP_ODB=$(1) ECO_DUMP_FILE=$(2) $(ECO_OPENROAD) $(ECO_SCRIPTS)/eco_dump.tcl
-ECO_STAGE_ENV = ECO_LOG=$(1) $(if $(ECO_REROUTE),ECO_REROUTE='$(ECO_REROUTE)') ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-# Repair takes new wires from placement, which read 14 ps better than the
-# extracted wires in the partition's first round, so setup aims 10 ps high.
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 0
 
+# Margins of the repair rounds
+# The stage repairs to the level's own post-route margins
+# (ECO_SETUP_SLACK_MARGIN, ECO_HOLD_SLACK_MARGIN of its config.mk) unless
+# ECO_SETUP_MARGIN or ECO_HOLD_MARGIN (ps) is given.
+ECO_STAGE_ENV = ECO_LOG=$(1) $(if $(ECO_REROUTE),ECO_REROUTE='$(ECO_REROUTE)') ECO_BASE_ODB=5_0_eco_base.odb ECO_BASE_SDC=5_0_eco_base.sdc ECO_ROUTE_THREADS=6 \
+  $(if $(ECO_SETUP_MARGIN),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 ECO_PRE_STAGE = $(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log) \
   ECO_PATCH=$(ECO_PRE_RESULTS)/patch/patch.tcl ECO_BASE_DUMP=$(ECO_PRE_RESULTS)/patch/base.dump \
   ECO_BASE_CHAINS=$(ECO_PRE_BUILD)/scan_chains.txt \
@@ -152,7 +152,7 @@ ECO_TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ADDITIONAL_GDS=$(ECO_PRE_RESULTS)/6_final.gds
 
 .PHONY: wolffish_pre-eco-synth wolffish_pre-eco wolffish_pre-eco-repair pre_sketch-eco-repair wolffish_pre-eco-final wolffish_pre-eco-check \
-  wolffish_pre-eco-signoff eco eco-signoff test-eco-check
+  wolffish_pre-eco-signoff eco eco-partition eco-top eco-signoff test-eco-check
 
 # Synthesize the revision against the revised partition's views
 wolffish_pre-eco-synth:
@@ -205,14 +205,25 @@ wolffish_pre-eco-signoff:
 	signoff run signoff/wolffish_pre_rev1.toml -D revision=$(ECO_REVISION) -j 4 --out build/signoff/wolffish_pre_$(ECO_REVISION)
 
 # The whole revision, partition first
+# Each level gets a second repair round on the extracted wires of the first,
+# because new nets are timed on placement estimates in each round. On the
+# partition those read 15 to 34 ps better than the wires that followed.
 eco:
 	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory eco-partition
+	$(MAKE) --no-print-directory eco-top
+
+eco-partition:
 	$(MAKE) --no-print-directory pre_sketch-eco-synth
 	$(MAKE) --no-print-directory pre_sketch-eco
+	$(MAKE) --no-print-directory pre_sketch-eco-repair
 	$(MAKE) --no-print-directory pre_sketch-eco-final
 	$(MAKE) --no-print-directory pre_sketch-eco-views
+
+eco-top:
 	$(MAKE) --no-print-directory wolffish_pre-eco-synth
 	$(MAKE) --no-print-directory wolffish_pre-eco
+	$(MAKE) --no-print-directory wolffish_pre-eco-repair
 	$(MAKE) --no-print-directory wolffish_pre-eco-final
 
 # Sign-off and own checks of the revision

@@ -64,6 +64,7 @@ files = [
   "build/$revision/tree/tb/wolffish_pre_tb.sv",
 ]
 defines = ["REVISION_1"]
+inc = ["build/$revision/tree"]
 plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 
 # The revision is an ECO on the routed base

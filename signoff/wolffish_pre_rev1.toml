@@ -95,6 +95,7 @@ reason = "a reserved bit of every descriptor kind, which the interface specifica
 top = "wolffish_pre_tb"
 files = ["build/$revision/tree/model/pre_model_pkg.sv", "build/$revision/tree/tb/wolffish_pre_tb.sv"]
 defines = ["REVISION_1"]
+inc = ["build/$revision/tree"]
 plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 
 # The revision is an ECO on the routed base

@@ -12,6 +12,12 @@ for name in ("pre_sketch", "wolffish_pre"):
     # Point every file at the revision's copy
     design["files"] = [f"{tree}/{path}" for path in design["files"]]
     design["bench"]["files"] = [f"{tree}/{path}" for path in design["bench"]["files"]]
+
+    # Search the tree first for included files
+    # The bench includes tb/*.svh by paths from the repository root, which
+    # would find the base's copies.
+    design["inc"] = [tree] + [f"{tree}/{path}" for path in design.get("inc", [])]
+    design["bench"]["inc"] = [tree] + [f"{tree}/{path}" for path in design["bench"].get("inc", [])]
     for key in ("spec", "model"):
         if design.get(key):
             design[key] = f"{tree}/{design[key]}"

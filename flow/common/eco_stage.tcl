@@ -215,10 +215,13 @@ proc report_figures {label} {
 }
 
 # Repair limits, setup and hold
-# The flow's margins would rework base paths that only lie inside them, so
-# the revision repairs real violations and what misses ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN (ps).
+# The margins are those of the base's repair after routing, so that new
+# paths keep the base's slack, and ECO_SETUP_MARGIN or ECO_HOLD_MARGIN (ps)
+# replace them for a trial.
 proc eco_repair {} {
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_SETUP_SLACK_MARGIN)}]
+  set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(ECO_HOLD_SLACK_MARGIN)}]
+  puts "eco: repair to setup margin $setup_margin ps, hold margin $hold_margin ps"
   repair_design -verbose
   set arguments {}
   append_env_var arguments SKIP_BUFFER_REMOVAL -skip_buffer_removal 0
@@ -233,8 +236,8 @@ proc eco_repair {} {
     return 0
   }
   est::set_parasitics_src placement
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$arguments -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$arguments -verbose
+  repair_timing -setup -setup_margin $setup_margin {*}$arguments -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$arguments -verbose
   rename design_is_routed {}
   rename eco_design_is_routed design_is_routed
 }
