@@ -154,10 +154,48 @@ The patches of ``eco/series`` came in while the trial runs were under way. They 
 
 with ``cells_added=291 cells_removed=65 cells_resized=18 cells_moved=14 nets_rerouted=838``, so 14 cells moved against the 555 allowed, and the configuration's new flops match the patches. The round ran with a setup margin of 0, from before the 10 ps default, and the stage stopped after writing ``5_2_route.odb`` because its script was edited while it ran. ``make pre_sketch-eco-check ECO_REVISION=rev1real`` passed (grid unchanged, 14 new sinks on the base's leaves, 16 chains, 5,411 bits shifted with no mismatch). The second repair round, which took the trial from -10.7 to +7.9 ps, was not run on it, nor was the top on its views.
 
+Second repair round on the patches
+----------------------------------
+
+The setup miss came from the placement estimates of the first round, which the routed wires then missed by 15 to 34 ps. ``make pre_sketch-eco-repair ECO_REVISION=rev1real`` ran a second round on the extracted wires of the first (21 minutes, setup margin 10 ps)::
+
+   eco: patched slow max worst slack -15.3 ps at gen_row[3].u_row/history_value[0][11]$_SDFF_PN0_/D
+   [INFO RSZ-0051] Resized 55 instances: 2 up, 0 up match, 0 down, 53 VT
+   eco: 168 nets to route after repair
+   eco: 296 cells added, 66 resized, 47 moved, of 71290 base cells with fill
+
+``make pre_sketch-eco-final`` and ``signoff run signoff/pre_sketch_rev1.toml -D revision=rev1real --only frozen,timing,routing`` then gave::
+
+   final: slow max worst slack 18.6 ps, total 0.0 ps over 0 endpoints
+   final: fast min worst slack 2.7 ps, total 0.0 ps over 0 endpoints
+   PASS  slack        36 of 36 items passed, 159 s
+   PASS  routing      6 of 6 items passed, 163 s
+   figures: ... setup_slack_ns=0.01859 hold_slack_ns=0.002654 ...
+
+and ``frozen`` passed with ``cells_added=296 cells_removed=65 cells_resized=66 cells_moved=47 nets_rerouted=948``. The hold figure is the base's own (+2.6 ps in ``runA``, which had no hold repair after routing yet). Every ``eco`` run now has the second round at both levels, and the rounds repair to the level's own margins after routing (setup 10 ps at both, hold 7 ps at the partition and 5 ps at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ``rev1real``)
+     - Round 1
+     - Round 2
+   * - Setup, SS
+     - -15.3 ps (31 endpoints)
+     - +18.6 ps
+   * - Hold, FF
+     - +2.7 ps
+     - +2.7 ps
+   * - Cells added, removed, resized, moved
+     - 291, 65, 18, 14
+     - 296, 65, 66, 47
+
+On a fresh tree of the same commit (``rev1rtl``), ``signoff run signoff/pre_sketch_rev1.toml --only lock,design,bench,coverage,mutants`` and the same for ``wolffish_pre_rev1.toml`` passed at both levels (bench with the ``limit`` and ``slots`` runs, coverage of lines and branches 100%, mutants 93.3% at the partition and 100% at the top), with ``bench_mops=1000 bench_lookup_latency=15``. The first attempt failed to build the bench, because the bench includes ``tb/*.svh`` by paths from the repository root and so found the base's copies, or none for the new file. The revision's design files now put the tree first on the include path.
+
 Not run or open
 ---------------
 
-* The real patches: the partition's second repair round, its views, the top, and every sign-off check but ``frozen``, ``timing`` and ``routing``.
+* The real patches on the runA base: the partition's views, the top, and every sign-off check but ``frozen``, ``timing``, ``routing`` and the RTL checks.
 * The full ``signoff run`` of either revision (``make eco-signoff``), so ``equiv``, ``drc``, ``lvs``, ``levels`` and the benches of the patched RTL are not judged.
 * The router stops with ``DRT-1231`` on untouched pins in every first round, and each stop costs a full run of the router. The cause was not found.
 * The stage has no check of its own for opens after routing. Sign-off's ``routing`` is the only one.
