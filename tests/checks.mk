@@ -5,9 +5,11 @@ CHECKS_BUILD = $(CHECKS_ROOT)/build/checks
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-CHECKS_DESIGN_FILES = $(addprefix $(CHECKS_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_ROOT)/designs/$(1).json"))["files"]))'))
-CHECKS_REGFILE = $(CHECKS_ROOT)/sim/fakeregfile_128x64.sv
-CHECKS_RAM = $(CHECKS_ROOT)/sim/fakeram_256x64.sv
+# CHECKS_SOURCE can name a patched copy of the tree for the four-state run
+CHECKS_SOURCE = $(CHECKS_ROOT)
+CHECKS_DESIGN_FILES = $(addprefix $(CHECKS_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECKS_SOURCE)/designs/$(1).json"))["files"]))'))
+CHECKS_REGFILE = $(CHECKS_SOURCE)/sim/fakeregfile_128x64.sv
+CHECKS_RAM = $(CHECKS_SOURCE)/sim/fakeram_256x64.sv
 CHECKS_ICG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: check-four-state test-four-state-bad check-scan-shift-pre_sketch check-scan-shift-wolffish_pre \
@@ -17,9 +19,9 @@ CHECKS_ICG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 CHECKS_FOUR_STATE = tclsh $(CHECKS_ROOT)/tests/four_state/run.tcl
 CHECKS_FOUR_STATE_DIR = $(CHECKS_BUILD)/four_state
 CHECKS_TOP_BENCH = wolffish_pre_four_state_tb $(CHECKS_FOUR_STATE_DIR)
-CHECKS_TOP_FILES = $(CHECKS_ROOT)/tests/four_state/wolffish_pre_four_state_tb.sv $(call CHECKS_DESIGN_FILES,wolffish_pre) \
+CHECKS_TOP_FILES = $(CHECKS_SOURCE)/tests/four_state/wolffish_pre_four_state_tb.sv $(call CHECKS_DESIGN_FILES,wolffish_pre) \
   $(CHECKS_REGFILE) $(CHECKS_RAM) $(CHECKS_ICG)
-CHECKS_PART_FILES = $(CHECKS_ROOT)/tests/four_state/pre_sketch_four_state_tb.sv $(call CHECKS_DESIGN_FILES,pre_sketch) \
+CHECKS_PART_FILES = $(CHECKS_SOURCE)/tests/four_state/pre_sketch_four_state_tb.sv $(call CHECKS_DESIGN_FILES,pre_sketch) \
   $(CHECKS_REGFILE) $(CHECKS_ICG)
 
 # Run every case, then fail if any failed
