@@ -9,7 +9,7 @@ RTL_TOP := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all lint bench model ci ci-signoff ci-early signoff signoff-build signoff-checks check-vt-final
+.PHONY: all lint bench model ci ci-signoff ci-early signoff signoff-build signoff-base signoff-checks check-vt-final
 
 all: wolffish_pre-place
 
@@ -17,8 +17,9 @@ include flow/flow.mk
 include flow/top.mk
 include tests/checks.mk
 include flow/checks_flat.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/eco_checks.mk
+include flow/handoff.mk
 
 # Lint the whole design
 lint:
@@ -47,20 +48,34 @@ ci-early:
 	signoff run signoff/pre_sketch.toml --early $(PRE_BUILD)/results/asap7/pre_sketch/ci/3_3_place_gp.odb \
 	  -j 4 --out build/ci/pre_sketch.early
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks
+# Every level and the revision from a clean checkout to GDS, then sign-off and the own checks
 # Each step runs even when an earlier one fails, and the target fails at the end.
-signoff: signoff-build
+# A failed revision build still leaves the base to be signed off. Every step
+# is a make of its own, because make -n runs a line that holds $(MAKE).
+signoff:
 	status=0; \
-	signoff run signoff/pre_sketch.toml -j 8 --out build/signoff/pre_sketch || status=1; \
-	signoff run signoff/wolffish_pre.toml -j 8 --out build/signoff/wolffish_pre || status=1; \
+	$(MAKE) --no-print-directory signoff-build || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAIL, a step failed"; fi; \
 	exit $$status
 
+# The revision is built on the routed base levels, so it comes last
 signoff-build:
 	$(MAKE) --no-print-directory pre_sketch-place
 	$(MAKE) --no-print-directory pre_sketch-cts pre_sketch-grt pre_sketch-route pre_sketch-final pre_sketch-views
 	$(MAKE) --no-print-directory wolffish_pre-place
 	$(MAKE) --no-print-directory wolffish_pre-cts wolffish_pre-grt wolffish_pre-route wolffish_pre-final
+	$(MAKE) --no-print-directory eco
+
+# Full sign-off run of both base levels
+signoff-base:
+	status=0; \
+	signoff run signoff/pre_sketch.toml -j 8 --out build/signoff/pre_sketch || status=1; \
+	signoff run signoff/wolffish_pre.toml -j 8 --out build/signoff/wolffish_pre || status=1; \
+	exit $$status
 
 signoff-checks: check-four-state check-scan-shift-pre_sketch check-scan-shift-wolffish_pre \
   check-flat-timing check-ir-sum check-vt-final wolffish_pre-check wolffish_pre-clock

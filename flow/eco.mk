@@ -215,11 +215,11 @@ eco:
 	$(MAKE) --no-print-directory wolffish_pre-eco
 	$(MAKE) --no-print-directory wolffish_pre-eco-final
 
-# Sign-off and own checks of the revision
-# Each step runs even when an earlier one fails, and the target fails at the end.
+# Sign-off of both revised levels
+# The own checks are in eco-checks. Both runs go ahead when the first fails,
+# and the target fails at the end.
 eco-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory pre_sketch-eco-signoff || status=1; \
 	$(MAKE) --no-print-directory wolffish_pre-eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k pre_sketch-eco-check wolffish_pre-eco-check test-eco-check || status=1; \
 	exit $$status
