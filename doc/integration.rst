@@ -143,10 +143,29 @@ The design is full scan with 72 chains and 18,874 scan flops. Chains 16l to 16l 
 Revisions
 ---------
 
-The base is the frozen RTL. The revision adds the two functional changes after the freeze, and is built from the base's routed databases with the same outline, pins, memories, grid and clock tree. The interface specification states both changes.
+The base is the frozen RTL. Revision 1 adds the two functional changes that the interface specification states in its section Revision 1. It is built as an engineering change on the base's routed databases, so both levels keep the base's outline, pins, memories, power grid and clock tree.
+
+``make handoff`` writes revision 1 into ``build/handoff/rev1/pre_sketch/`` and ``build/handoff/rev1/wolffish_pre/``, with the same files as the base (see Views). ``make handoff-rev1`` writes it alone. The partition's files come from its revised database and its revised views, and the top's GDS has the revised partition's layout merged. The constraints are taken from the patched copy of the tree, and the patches change no constraint.
+
+The revision adds registers and the logic that feeds them, and nothing else that you see at the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - New registers
+   * - ``pre_sketch``
+     - ``u_regs.limit_exponent[3:0]``, ``u_centre.limit_stage[5:1]``, ``u_centre.update_exponent[3:0]``, ``u_centre.p6_saturate``
+   * - ``wolffish_pre``
+     - ``u_issue.slot_phase[1:0]``, ``u_issue.next_governed``, ``u_issue.report_open``
+
+Every register of the base keeps its name. The new registers are on ``clk_core``, and each one hangs on an existing leaf of the clock tree, so the tree gains sinks but no buffer. Each new register joins an existing scan chain next to a register of the same leaf, so the number of chains and the scan ports stay as in the base, while a chain can be longer than in the base. Take chain lengths and positions for your patterns from the revision's chain records, ``build/pre_sketch/scan_chains_rev1.txt`` and ``build/wolffish_pre/scan_chains_rev1.txt``.
+
+The LEF of each level has the base's outline, pins and supply straps. You can therefore place revision 1 where the base was placed, but you must read its own Liberty views, netlists and SPEF, because the cells around the new logic are placed, sized and routed anew. The clock and IR figures above are those of the base. ``make eco-checks`` gives the revision's own, with its flat timing, SLVT share, four-state simulation and scan shift.
 
 Estimates and open items
 ------------------------
 
 - Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
 - The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
+- Revision 1 has no full sign-off run yet, so no timing, clock or IR figure of it is given here.

@@ -44,13 +44,14 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 |---|---|
 | `.ci/run` | The test command. It installs missing packages and runs `make ci`. |
 | `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation, and the reference model's check of revision 1, each check with its bad input. About 16 minutes. |
-| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff run` of each, and the project's own checks. It runs outside CI. Its run of commit `04ab5c9` from a clean clone took 2 h 09 min and passed every step but the top's `ir` (`runs/signoff_end_to_end.rst`). |
-| `make handoff` | The hand-off views of both levels from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the database, in `build/handoff/` (`doc/integration.rst`) |
+| `make signoff` | Both levels from a clean checkout to GDS, then revision 1 on their routed databases (`make eco`), the full `signoff run` of each level of both, and the project's own checks of both (`signoff-checks`, `eco-checks`). Every step runs when an earlier one fails, and the target fails at the end. It runs outside CI. Its run of commit `04ab5c9` from a clean clone took 2 h 09 min and passed every step but the top's `ir` (`runs/signoff_end_to_end.rst`). That run had no revision steps, and they have not yet run end to end. |
+| `make handoff` | The hand-off views of both levels of the base and of revision 1 from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the database, in `build/handoff/base/` and `build/handoff/rev1/` (`doc/integration.rst`). `make handoff-base` and `make handoff-rev1` write one revision. |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 10 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
+| `make eco-checks` | The own checks of revision 1 (`ECO_REVISION`, default `rev1`): four-state simulation of the patched RTL, the ECO check of grid, clock leaves and chains with scan shift, flat timing at SS and FF, the IR sum of both revised levels from their sign-off folders, the SLVT share and the clock across the hierarchy, with the bad inputs of the ECO check, the IR feeds and the clock report |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
 `build/` holds every result and is never committed.
@@ -63,7 +64,7 @@ The RTL is frozen at commit `32074cb`, and both levels are built from it. An RTL
 
 Closed: the partition's sign-off (SIGNOFF PASS); one `make signoff` from a clean clone run to its end, with every own check passing; the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO, the FIFO's model now with the write side's `FLUSH_WAIT` state and a power-up start; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI (the top now catches 30 of 30 mutants and covers every line and branch); both levels routed to GDS with no router violation, and DRC and LVS clean; the top's full sign-off on every check but `ir`; flat timing across the partition boundary at SS and FF; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists (16 in the partition, 72 at the top); the repair stage on the routed wires, which now acts at both levels; the hand-off views (`make handoff`) and the integration notes.
 
-Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed in the specification, `doc/design_review.rst`), modelled in the reference model and the pipeline model, and written as patches in `eco/`: RTL for both levels (14 new flops in the partition, 4 at the top) and the testbench's `limit` and `slots` runs, which pass with the bench, coverage and the model at both levels on a patched copy. Not yet built: the changes as scripted stages on the routed databases, the revision's sign-off configurations and its hand-off views. No mutant run was made on the revision.
+Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed in the specification, `doc/design_review.rst`), modelled in the reference model and the pipeline model, and written as patches in `eco/`: RTL for both levels (14 new flops in the partition, 4 at the top) and the testbench's `limit` and `slots` runs, which pass with the bench, coverage and the model at both levels on a patched copy. The scripted stages on the routed databases, the revision's sign-off configurations, its own checks and its hand-off views are in the flow, and `make signoff` runs them after the base, but no full sign-off run of the revision has been made. No mutant run was made on the revision.
 
 Open: the `ir` check of the top, a fault of the command, as above. The memories of the partition lead their rows by less than the plan's 60 ps (one lags by 18.8 ps), so the partition's hold is met by repair rather than by the tree; a trial that moved the memories between taps made it worse and was not kept (`runs/signoff_end_to_end.rst`). Flat setup at the scan ends was +1.7 ps in the end-to-end run and +7.1 ps with the top repaired to 10 ps (`runs/wolffish_pre_margin.rst`), under the plan's aim of 10 ps at one scan input of `u_sketch_l2`. No end-to-end run has yet been made of the flow with both repairs. The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 
