@@ -107,4 +107,4 @@ Note that most of the partition's difference is not in the changed units. ``u_ce
 Scripted stages
 ---------------
 
-``make eco-tree`` applies the patches in the order of ``eco/series`` to a copy of the tree in ``build/rev1/tree``. ``flow/eco.mk`` holds the stages that build each level's revision from its routed base database: ``pre_sketch-eco`` synthesizes the patched partition, finds the changed registers by a SAT comparison of their cones with the base netlist, brings those cones into ``6_final.odb``, hangs the new flops on existing clock leaves and chains, and routes incrementally, and ``wolffish_pre-eco`` does the same at the top on the revised partition's views. ``signoff/pre_sketch_rev1.toml`` and ``signoff/wolffish_pre_rev1.toml`` are their sign-off configurations with a ``[frozen]`` table against the base. ``make signoff`` runs ``make eco`` after the base levels, then ``make eco-signoff`` for both revised levels and ``make eco-checks`` for the project's own checks of the revision. Their one run, on the partition, is recorded in ``runs/eco_revision.rst``: sign-off's ``frozen`` check passed with 14 cells moved and setup missed by 15.3 ps. The top's stage has not been run, and no full sign-off run of either revision exists.
+``make eco-tree`` applies the patches in the order of ``eco/series`` to a copy of the tree in ``build/rev1/tree``. ``flow/eco.mk`` holds the stages that build each level's revision from its routed base database: ``pre_sketch-eco`` synthesizes the patched partition, finds the changed registers by a SAT comparison of their cones with the base netlist, brings those cones into ``6_final.odb``, hangs the new flops on existing clock leaves and chains, and routes incrementally, and ``wolffish_pre-eco`` does the same at the top on the revised partition's views. ``signoff/pre_sketch_rev1.toml`` and ``signoff/wolffish_pre_rev1.toml`` are their sign-off configurations with a ``[frozen]`` table against the base. ``make signoff`` runs ``make eco`` after the base levels, then ``make eco-signoff`` for both revised levels and ``make eco-checks`` for the project's own checks of the revision. The stages' one run, on the partition, is recorded in ``runs/eco_revision.rst``: sign-off's ``frozen`` check passed with 14 cells moved and setup missed by 15.3 ps. The top's stage has not been run, and no full sign-off run of either revision exists.

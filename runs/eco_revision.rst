@@ -14,7 +14,7 @@ The stage
 2. ``eco_patch.py`` cuts both netlists at every flop, macro, clock gate and port, matches registers by name (Yosys's type suffix dropped), simulates 4,096 random patterns and proves the rest with ABC's ``fraig`` on a miter of every endpoint pair. Each changed endpoint's cone is copied from the revision, and copying stops at base nets that simulate alike and are proved equal. Where a changed net keeps its RTL name in the base (``update_value``, ``read_data``), the new logic drives that net's base loads instead, once every endpoint in its fan-out is proved equal with the substitution, so the sized base logic downstream stays. Dead gates are swept. The result is ``patch/patch.tcl`` and ``patch/patch.rpt``.
 3. ``eco_stage.tcl`` removes the fill, starts the incremental global router, applies the patch, places each new cell at the mean of its neighbours, hangs each new flop on the clock leaf and scan enable of the nearest flop of the same clock root and puts it in that flop's chain just ahead of it, writes ``scan_chains_rev1.txt``, legalizes with every other cell locked, takes up the wires of every net whose pins changed or moved, and routes. It then extracts the routed database in a session of its own, repairs limits, setup (10 ps margin) and hold at both corners, legalizes and routes again, and writes ``5_2_route.odb``.
 
-``make pre_sketch-eco-repair`` runs one more repair and route from ``5_2_route.odb``. ``make pre_sketch-eco-final`` runs the stock fill, final report and GDS, and ``make pre_sketch-eco-views`` writes the LEF and the three Liberty views, one corner a session, into ``build/pre_sketch/views_rev1``. The top has the same targets (``wolffish_pre-eco-synth``, ``-eco``, ``-eco-repair``, ``-eco-final``), on the revised partition's views and GDS. ``make eco`` runs them all in order, and ``make eco-signoff`` runs both levels' sign-off and the own checks.
+``make pre_sketch-eco-repair`` runs one more repair and route from ``5_2_route.odb``. ``make pre_sketch-eco-final`` runs the stock fill, final report and GDS, and ``make pre_sketch-eco-views`` writes the LEF and the three Liberty views, one corner a session, into ``build/pre_sketch/views_rev1``. The top has the same targets (``wolffish_pre-eco-synth``, ``-eco``, ``-eco-repair``, ``-eco-final``), on the revised partition's views and GDS. ``make eco`` runs them all in order, ``make eco-signoff`` runs both levels' sign-off, and ``make eco-checks`` runs the own checks.
 
 Causes and fixes
 ----------------
