@@ -49,33 +49,94 @@ ci-early:
 	  -j 4 --out build/ci/pre_sketch.early
 
 # Every level and the revision from a clean checkout to GDS, then sign-off and the own checks
-# Each step runs even when an earlier one fails, and the target fails at the end.
-# A failed revision build still leaves the base to be signed off. Every step
-# is a make of its own, because make -n runs a line that holds $(MAKE).
+# The steps run as their inputs become ready, three at a time, each into its
+# own log in build/signoff_steps. Every step runs even when one that it
+# follows failed, and the target fails at the end unless every step passed.
+SIGNOFF_STEPS = $(PRE_ROOT)/build/signoff_steps
+SIGNOFF_STEP_NAMES = base-partition base-top signoff-partition signoff-top checks \
+  eco-partition eco-top eco-signoff-partition eco-signoff-top eco-checks
+
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-build || status=1; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES))
+	@status=0; \
+	for step in $(SIGNOFF_STEP_NAMES); do \
+	  result=$$(cat $(SIGNOFF_STEPS)/$$step.status 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$step $$result"; \
+	  [ "$$result" = pass ] || status=1; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: FAIL, a step failed"; fi; \
 	exit $$status
 
-# The revision is built on the routed base levels, so it comes last
-signoff-build:
+# Run one step into its log and record pass or fail
+# $(1) step, $(2) make targets
+define SIGNOFF_STEP
+	@echo "signoff: $(1) started at $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=pass; else result=fail; tail -n 20 $(SIGNOFF_STEPS)/$(1).log; fi; \
+	echo $$result > $(SIGNOFF_STEPS)/$(1).status; \
+	echo "signoff: $(1) $$result after $$(( ($$(date +%s) - start) / 60 )) min"
+endef
+
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES)) signoff-build-partition signoff-build-top
+
+signoff-step-base-partition:
+	$(call SIGNOFF_STEP,base-partition,signoff-build-partition)
+
+signoff-step-base-top: signoff-step-base-partition
+	$(call SIGNOFF_STEP,base-top,signoff-build-top)
+
+signoff-step-signoff-partition: signoff-step-base-partition
+	$(call SIGNOFF_STEP,signoff-partition,signoff-base-partition)
+
+signoff-step-signoff-top: signoff-step-base-top
+	$(call SIGNOFF_STEP,signoff-top,signoff-base-top)
+
+# The IR sum and flat timing read both levels' sign-off folders
+signoff-step-checks: signoff-step-signoff-partition signoff-step-signoff-top
+	$(call SIGNOFF_STEP,checks,-k signoff-checks)
+
+# The revision is built on the routed base levels
+signoff-step-eco-partition: signoff-step-base-partition
+	$(call SIGNOFF_STEP,eco-partition,eco-tree eco-partition)
+
+signoff-step-eco-top: signoff-step-eco-partition signoff-step-base-top
+	$(call SIGNOFF_STEP,eco-top,eco-top)
+
+signoff-step-eco-signoff-partition: signoff-step-eco-partition
+	$(call SIGNOFF_STEP,eco-signoff-partition,pre_sketch-eco-signoff)
+
+signoff-step-eco-signoff-top: signoff-step-eco-top
+	$(call SIGNOFF_STEP,eco-signoff-top,wolffish_pre-eco-signoff)
+
+signoff-step-eco-checks: signoff-step-eco-signoff-partition signoff-step-eco-signoff-top
+	$(call SIGNOFF_STEP,eco-checks,eco-checks)
+
+# Both levels and the revision to GDS, one after the other
+signoff-build: signoff-build-partition signoff-build-top
+	$(MAKE) --no-print-directory eco
+
+signoff-build-partition:
 	$(MAKE) --no-print-directory pre_sketch-place
 	$(MAKE) --no-print-directory pre_sketch-cts pre_sketch-grt pre_sketch-route pre_sketch-final pre_sketch-views
+
+signoff-build-top:
 	$(MAKE) --no-print-directory wolffish_pre-place
 	$(MAKE) --no-print-directory wolffish_pre-cts wolffish_pre-grt wolffish_pre-route wolffish_pre-final
-	$(MAKE) --no-print-directory eco
 
 # Full sign-off run of both base levels
 signoff-base:
 	status=0; \
-	signoff run signoff/pre_sketch.toml -j 8 --out build/signoff/pre_sketch || status=1; \
-	signoff run signoff/wolffish_pre.toml -j 8 --out build/signoff/wolffish_pre || status=1; \
+	$(MAKE) --no-print-directory signoff-base-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-base-top || status=1; \
 	exit $$status
+
+signoff-base-partition:
+	signoff run signoff/pre_sketch.toml -j 4 --out build/signoff/pre_sketch
+
+signoff-base-top:
+	signoff run signoff/wolffish_pre.toml -j 4 --out build/signoff/wolffish_pre
 
 signoff-checks: check-four-state check-scan-shift-pre_sketch check-scan-shift-wolffish_pre \
   check-flat-timing check-ir-sum check-vt-final wolffish_pre-check wolffish_pre-clock
