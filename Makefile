@@ -71,10 +71,12 @@ signoff:
 
 # Run one step into its log and record pass or fail
 # $(1) step, $(2) make targets
+# A step's own make runs one job at a time, because the flow's stages are
+# named as several goals of one make and must run in order.
 define SIGNOFF_STEP
 	@echo "signoff: $(1) started at $$(date -u +%H:%M:%S)"
 	@start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=pass; else result=fail; tail -n 20 $(SIGNOFF_STEPS)/$(1).log; fi; \
+	if $(MAKE) -j1 --no-print-directory $(2) > $(SIGNOFF_STEPS)/$(1).log 2>&1; then result=pass; else result=fail; tail -n 20 $(SIGNOFF_STEPS)/$(1).log; fi; \
 	echo $$result > $(SIGNOFF_STEPS)/$(1).status; \
 	echo "signoff: $(1) $$result after $$(( ($$(date +%s) - start) / 60 )) min"
 endef
