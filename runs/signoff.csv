@@ -13,6 +13,20 @@ pre_sketch,setup_slack_ns,0.018072
 pre_sketch,synth_cells,24564
 pre_sketch,timed_endpoints,23547
 pre_sketch,wire_length_um,193462
+pre_sketch-rev1,bench_lookup_latency,15
+pre_sketch-rev1,bench_mops,1000
+pre_sketch-rev1,cell_area_um2,3943.61
+pre_sketch-rev1,core_area_um2,12405.9
+pre_sketch-rev1,die_area_um2,12920.8
+pre_sketch-rev1,excepted_endpoints,0
+pre_sketch-rev1,exceptions,3
+pre_sketch-rev1,hold_slack_ns,0.007136
+pre_sketch-rev1,period_ns,1
+pre_sketch-rev1,power_mw,72.4364
+pre_sketch-rev1,setup_slack_ns,0.017797
+pre_sketch-rev1,synth_cells,25234
+pre_sketch-rev1,timed_endpoints,23617
+pre_sketch-rev1,wire_length_um,196057
 wolffish_pre,bench_lookup_latency,15
 wolffish_pre,bench_mops,1000
 wolffish_pre,cell_area_um2,1652.05
