@@ -161,11 +161,35 @@ The revision adds registers and the logic that feeds them, and nothing else that
 
 Every register of the base keeps its name. The new registers are on ``clk_core``, and each one hangs on an existing leaf of the clock tree, so the tree gains sinks but no buffer. Each new register joins an existing scan chain next to a register of the same leaf, so the number of chains and the scan ports stay as in the base, while a chain can be longer than in the base. Take chain lengths and positions for your patterns from the revision's chain records, ``build/pre_sketch/scan_chains_rev1.txt`` and ``build/wolffish_pre/scan_chains_rev1.txt``.
 
-The LEF of each level has the base's outline, pins and supply straps. You can therefore place revision 1 where the base was placed, but you must read its own Liberty views, netlists and SPEF, because the cells around the new logic are placed, sized and routed anew. The clock and IR figures above are those of the base. ``make eco-checks`` gives the revision's own, with its flat timing, SLVT share, four-state simulation and scan shift.
+The LEF of each level has the base's outline, pins and supply straps. You can therefore place revision 1 where the base was placed, but you must read its own Liberty views, netlists and SPEF, because the cells around the new logic are placed, sized and routed anew. The clock and IR figures above are those of the base. The revision's own come from ``make eco-checks`` and its sign-off runs (``runs/signoff_revision_run.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision 1
+   * - Insertion from ``clk_core`` across the hierarchy, SS
+     - 469.4 to 532.5 ps
+     - 469.9 to 534.4 ps
+   * - Skew across the hierarchy, SS
+     - 63.1 ps
+     - 64.5 ps
+   * - Insertion across the hierarchy, FF
+     - 284.0 to 343.5 ps
+     - 284.3 to 344.9 ps
+   * - Longest chain, partition and top
+     - 265 and 268 flops
+     - 270 and 270 flops
+   * - Sign-off's IR drop at the top, VDD and VSS
+     - 3.17% and 2.67%
+     - 3.21% and 2.70%
+
+Note that the longest chain sets the shift cycles of a full load, so patterns for revision 1 take 270 shifts where the base takes 268.
 
 Estimates and open items
 ------------------------
 
 - Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
 - The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
-- Revision 1 has no full sign-off run yet, so no timing, clock or IR figure of it is given here.
+- Flat setup across the hierarchy misses by 16.4 ps at two chain inputs of ``u_sketch_l3`` in the base, and the revision has the same paths. A repair margin of 35 ps at the top's last repair meets it (+8.1 ps), and the next build of both revisions has it.

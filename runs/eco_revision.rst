@@ -195,8 +195,7 @@ On a fresh tree of the same commit (``rev1rtl``), ``signoff run signoff/pre_sket
 Not run or open
 ---------------
 
-* The real patches on the runA base: the partition's views, the top, and every sign-off check but ``frozen``, ``timing``, ``routing`` and the RTL checks.
-* The full ``signoff run`` of either revision (``make eco-signoff``), so ``equiv``, ``drc``, ``lvs``, ``levels`` and the benches of the patched RTL are not judged.
-* The router stops with ``DRT-1231`` on untouched pins in every first round, and each stop costs a full run of the router. The cause was not found.
+* The full sign-off of both revised levels was run later on the hold-repaired base (``signoff_revision_run.rst``): the partition's revision gives SIGNOFF PASS, the top's gives the verdict recorded there, and both miss flat setup at two chain inputs of ``u_sketch_l3`` as the base does.
+* The router stops with ``DRT-1231`` on untouched pins in every first round (``gen_row[3].u_row/_0277_`` in the partition, ``net4290`` at the top on the hold-repaired base), and each stop costs a full run of the router. The cause was not found.
 * The stage has no check of its own for opens after routing. Sign-off's ``routing`` is the only one.
 * At the top no changed net keeps its RTL name, so the changed cones are copied whole there.

@@ -214,3 +214,27 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - 0
      - 0
      - not measured
+   * - ``make signoff`` of ``da99447`` (then ``1bf6795``) from a clean clone, base levels (``signoff_revision_run.rst``)
+     - 6_final, full sign-off and own checks
+     - +18.1 (partition), +3.3 (top), flat -16.4
+     - 0 (sign-off), -28.7 (flat)
+     - +7.1 (partition, FF), +8.9 (top, FF)
+     - 0
+     - 0
+     - not measured
+   * - same run, revision 1 of the partition (``signoff_revision_run.rst``)
+     - 6_final, full sign-off and own checks
+     - +17.8
+     - 0
+     - +7.1 (FF)
+     - not measured
+     - 0
+     - not measured
+   * - revision 1 of the top on identical base databases, build ``runD`` (``signoff_revision_run.rst``)
+     - 6_final, full sign-off and own checks
+     - +1.7 (sign-off), flat -16.8
+     - 0 (sign-off), -29.5 (flat)
+     - +8.5 (FF)
+     - not measured
+     - 0
+     - not measured
