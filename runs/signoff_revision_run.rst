@@ -44,7 +44,7 @@ Steps and verdicts
    * - ``eco-top``
      - 06:39
      - 6
-     - stopped by hand
+     - stopped
    * - ``eco-signoff-top``, ``eco-checks``
      - 06:45
      -
@@ -57,7 +57,7 @@ The base's verdicts::
 
 ``lock`` is not applicable in a clone without the locked limits beside it, as in the earlier end-to-end run. The top's ``ir`` stays a ``tool:`` row. It was run again on this version of the command and gives the same model and figures (3.17% on VDD at ``u_sketch_l3``, 2.67% on VSS at ``u_sketch_l2``), so the project's IR sum stands in (1.989% and 2.173%, pass).
 
-The ``eco-top`` step was stopped 6 minutes in. The top's stage took 95 minutes in the other build, and with its sign-off (43 minutes at the base) it could not have ended inside the session. Its figures come from that build, below.
+The ``eco-top`` step was stopped 6 minutes in. The top's stage took 93 minutes in the other build, and with its sign-off (43 minutes at the base) it could not have ended in the time left for the run. Its figures come from that build, below.
 
 The base's own checks
 ---------------------
@@ -119,7 +119,7 @@ The miss stands in ``signoff/pending`` under ``check-flat-timing``. One trial wa
      - +7.1 ps
      - +7.1 ps
 
-The trial's database was not carried into this run's revision, because the top's revision is built on the base top and would have to be built again (95 minutes) with its sign-off. The margin of 35 ps is committed after this run, in ``80e9f30``, so the next run of both revisions has it. Only ``timing`` of sign-off was run on the trial.
+The trial's database was not carried into this run's revision, because the top's revision is built on the base top and would have to be built again (93 minutes) with its sign-off. The margin of 35 ps is committed after this run, in ``80e9f30``, so the next run of both revisions has it. Only ``timing`` of sign-off was run on the trial.
 
 Revision 1
 ----------
@@ -151,7 +151,7 @@ The top's stage copied whole cones, because no changed net keeps its RTL name th
    final: slow max worst slack 11.6 ps, total 0.0 ps over 0 endpoints
    final: fast min worst slack 6.2 ps, total 0.0 ps over 0 endpoints
 
-The stage took 93 minutes, most of it in three full passes of the router. Its first sign-off run, with ``--record``, failed on ``ir`` alone, because the rows of ``signoff/pending`` named ``wolffish_pre`` and not the revision. Commit ``b119b78`` adds the top revision's record row and keys the two IR rows ``wolffish_pre*``. Sign-off then ran again on the same database::
+The stage took 93 minutes, most of it in full passes of the router. Its first sign-off run, with ``--record``, failed on ``ir`` alone, because the rows of ``signoff/pending`` named ``wolffish_pre`` and not the revision. Commit ``b119b78`` adds the top revision's record row and keys the two IR rows ``wolffish_pre*``. Sign-off then ran again on the same database::
 
    OPEN  ir           0 of 2 items passed, 557 s
            fail drop/VDD: 3.2101 % (at most 1.5), 22.5 mV at u_sketch_l3 (251.754, 179.907) [open: tool: ...]
@@ -166,7 +166,7 @@ The stage took 93 minutes, most of it in three full passes of the router. Its fi
 
 with ``cells_added=161 cells_removed=92 cells_resized=3 cells_moved=2`` against the 234 that 2% of 11,703 allows, coverage of lines and branches 100% (536 lines, 201 branches) and 30 of 30 mutants caught. Setup at sign-off is +1.7 ps, where the flow's final report reads +11.6 ps. The base shows the same gap (+12.8 ps against +3.3 ps), which was not traced.
 
-The own checks of the top's revision, run on this build from ``b119b78``::
+The own checks of the top's revision, run on this build::
 
    PASS grid: 59012 supply shapes, 0 of the base's 59012 missing, 0 added
    PASS clock_cells: 303 tree cells, 0 added , 0 removed
