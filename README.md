@@ -70,6 +70,7 @@ Open:
 
 - Flat setup at two chain inputs of `u_sketch_l3`, -16.4 ps at SS in the base and -16.8 ps in revision 1. The partition's own hold repair put two hold buffers on those inputs, and the partition's view times them about 17 ps earlier than the flat path. A trial with the top's last repair aimed at 35 ps in place of 10 gave +8.1 ps flat and +27.7 ps at sign-off (`runs/signoff_revision_run.rst`). That margin is now in the top's flow, so the current flow differs from the run above at the top's last repair, and both revisions must be built and signed off again with it.
 - The top's `ir` check, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`).
+- Thin setup at the top in sign-off, +3.3 ps in the base and +1.7 ps in revision 1, where the flow's own final report reads about 10 ps more. The gap was not traced, and the 35 ps margin above also widens this figure (+27.7 ps in the trial).
 - One clean `make signoff` run of the whole target to its end, which release 1.0 needs. The run of `da99447` had its top revision step stopped, because it could not have ended in the time left for the run.
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
