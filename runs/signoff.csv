@@ -34,11 +34,11 @@ wolffish_pre,core_area_um2,73109.1
 wolffish_pre,die_area_um2,73526.9
 wolffish_pre,excepted_endpoints,88
 wolffish_pre,exceptions,19
-wolffish_pre,hold_slack_ns,0.011183
+wolffish_pre,hold_slack_ns,0.008946
 wolffish_pre,max_delays_ns,1
 wolffish_pre,period_ns,1
 wolffish_pre,power_mw,311.312
-wolffish_pre,setup_slack_ns,0.008069
+wolffish_pre,setup_slack_ns,0.027704
 wolffish_pre,synth_cells,7134
 wolffish_pre,timed_endpoints,11033
 wolffish_pre,wire_length_um,170426
