@@ -49,11 +49,11 @@ wolffish_pre-rev1,core_area_um2,73109.1
 wolffish_pre-rev1,die_area_um2,73526.9
 wolffish_pre-rev1,excepted_endpoints,88
 wolffish_pre-rev1,exceptions,19
-wolffish_pre-rev1,hold_slack_ns,0.008481
+wolffish_pre-rev1,hold_slack_ns,0.008805
 wolffish_pre-rev1,max_delays_ns,1
 wolffish_pre-rev1,period_ns,1
 wolffish_pre-rev1,power_mw,314.787
-wolffish_pre-rev1,setup_slack_ns,0.001666
+wolffish_pre-rev1,setup_slack_ns,0.024541
 wolffish_pre-rev1,synth_cells,7208
 wolffish_pre-rev1,timed_endpoints,11053
 wolffish_pre-rev1,wire_length_um,173514
