@@ -62,15 +62,15 @@ Clock
      - Skew (ps)
      - Run
    * - SS
-     - 471.9 to 530.3
-     - 58.3
+     - 469.4 to 532.5
+     - 63.1
      - ``make wolffish_pre-clock``
    * - FF
-     - 284.7 to 328.8
-     - 44.2
+     - 284.0 to 343.5
+     - 59.5
      - ``make wolffish_pre-clock``
 
-The requirements allow at most 595 ps of insertion and 100 ps of skew across the hierarchy. No figure at TT has been run.
+The figures come from the release run of both revisions (``runs/signoff_release_run.rst``). The requirements allow at most 595 ps of insertion and 100 ps of skew across the hierarchy. No figure at TT has been run.
 
 ``clk_rpt`` enters on the west edge beside the report pins and clocks only the report FIFO's write side and its synchronizers. It is asynchronous to ``clk_core``, and you need not balance it.
 
@@ -138,7 +138,7 @@ Modes and scan
 
 The engine has two modes. In the functional mode ``scan_mode`` and ``scan_en`` are 0. In the shift mode both clocks run at 100 MHz, ``scan_mode`` is 1, which holds both resets inactive and opens the clock gates, and ``scan_en`` selects shift.
 
-The design is full scan with 72 chains and 18,874 scan flops. Chains 16l to 16l + 15 belong to partition level l and hold 264 or 265 flops each, chains 64 to 70 belong to the top's ``clk_core`` registers and chain 71 to its ``clk_rpt`` registers, with 45 to 268 flops. The longest chain has 268 flops, so a full load takes 268 shift cycles at 100 MHz. These counts come from the chain records of the end-to-end run of commit ``04ab5c9``. The scan flops have only an inverting output, so a chain inverts between each pair of flops. ``build/wolffish_pre/scan_chains.txt`` and ``build/pre_sketch/scan_chains.txt`` list every chain position with its flop and whether the bit arrives inverted.
+The design is full scan with 72 chains and 18,874 scan flops. Chains 16l to 16l + 15 belong to partition level l and hold 264 or 265 flops each, chains 64 to 70 belong to the top's ``clk_core`` registers and chain 71 to its ``clk_rpt`` registers, with 45 to 268 flops. The longest chain has 268 flops, so a full load takes 268 shift cycles at 100 MHz. These counts come from the chain records of the release run (``runs/signoff_release_run.rst``). The scan flops have only an inverting output, so a chain inverts between each pair of flops. ``build/wolffish_pre/scan_chains.txt`` and ``build/pre_sketch/scan_chains.txt`` list every chain position with its flop and whether the bit arrives inverted.
 
 Revisions
 ---------
@@ -161,7 +161,7 @@ The revision adds registers and the logic that feeds them, and nothing else that
 
 Every register of the base keeps its name. The new registers are on ``clk_core``, and each one hangs on an existing leaf of the clock tree, so the tree gains sinks but no buffer. Each new register joins an existing scan chain next to a register of the same leaf, so the number of chains and the scan ports stay as in the base, while a chain can be longer than in the base. Take chain lengths and positions for your patterns from the revision's chain records, ``build/pre_sketch/scan_chains_rev1.txt`` and ``build/wolffish_pre/scan_chains_rev1.txt``.
 
-The LEF of each level has the base's outline, pins and supply straps. You can therefore place revision 1 where the base was placed, but you must read its own Liberty views, netlists and SPEF, because the cells around the new logic are placed, sized and routed anew. The clock and IR figures above are those of the base. The revision's own come from ``make eco-checks`` and its sign-off runs (``runs/signoff_revision_run.rst``):
+The LEF of each level has the base's outline, pins and supply straps. You can therefore place revision 1 where the base was placed, but you must read its own Liberty views, netlists and SPEF, because the cells around the new logic are placed, sized and routed anew. The clock and IR figures above are those of the base. The revision's own come from ``make eco-checks`` and its sign-off runs in the release run (``runs/signoff_release_run.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +171,13 @@ The LEF of each level has the base's outline, pins and supply straps. You can th
      - Revision 1
    * - Insertion from ``clk_core`` across the hierarchy, SS
      - 469.4 to 532.5 ps
-     - 469.9 to 534.4 ps
+     - 469.9 to 534.2 ps
    * - Skew across the hierarchy, SS
      - 63.1 ps
-     - 64.5 ps
+     - 64.3 ps
    * - Insertion across the hierarchy, FF
      - 284.0 to 343.5 ps
-     - 284.3 to 344.9 ps
+     - 284.3 to 344.6 ps
    * - Longest chain, partition and top
      - 265 and 268 flops
      - 270 and 270 flops
@@ -192,4 +192,4 @@ Estimates and open items
 
 - Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
 - The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
-- Flat setup across the hierarchy misses by 16.4 ps at two chain inputs of ``u_sketch_l3`` in the base, and the revision has the same paths. A repair margin of 35 ps at the top's last repair meets it (+8.1 ps), and the next build of both revisions has it.
+- Flat timing across the hierarchy meets setup and hold in both revisions, with +8.1 ps and +10.0 ps of setup at SS at the chain inputs of ``u_sketch_l3``. The partition's own hold repair put two hold buffers on those inputs, which its view times about 17 ps earlier than the flat path, so the top's last repair aims 35 ps high. If you time the engine by the views alone, keep that in mind at those inputs.

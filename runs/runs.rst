@@ -238,3 +238,19 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0
      - not measured
+   * - ``make signoff`` of ``d992785`` (then ``cad503d``) from a clean clone, base levels, top repaired to 35 ps (``signoff_release_run.rst``)
+     - 6_final, full sign-off and own checks
+     - +18.1 (partition), +27.7 (top), flat +8.1
+     - 0
+     - +7.1 (partition, FF), +8.9 (top, FF)
+     - 0
+     - 0
+     - not measured
+   * - same run, revision 1 of both levels (``signoff_release_run.rst``)
+     - 6_final, full sign-off and own checks
+     - +17.8 (partition), +24.5 (top), flat +10.0
+     - 0
+     - +7.1 (partition, FF), +8.8 (top, FF)
+     - not measured
+     - 0
+     - not measured
