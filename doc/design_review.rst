@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it by hand. A second reading of the plan and the requirements added cases R-1 to R-3, the Murphi model of the report FIFO found M-1 to M-6 in the flush protocol of R-2 before its RTL was final, and the pipeline model gave M-7. Every case below held for the plan as it then stood, and the plan and the specification have been changed as the fix column says. The last column names the test or run that covers the case. Runs of the testbench are named by their ``+test`` argument.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it step by step. A second reading of the plan and the requirements added cases R-1 to R-3, the Murphi model of the report FIFO found M-1 to M-6 in the flush protocol of R-2 before its RTL was final, and the pipeline model gave M-7. Every case below held for the plan as it then stood, and the plan and the specification have been changed as the fix column says. The last column names the test or run that covers the case. Runs of the testbench are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1

@@ -431,7 +431,7 @@ The first three pass because a report reset holds the write side in ``FLUSH_REQU
      - under 40
      - 5.9 and 4.5
 
-The ``flush`` run was also built by hand against a copy of the RTL with the five pre-change FIFO and reset files (see Counterexamples of the Murphi models), with the same Verilator options as sign-off, and run for seeds 1 to 16. Every run passed.
+The ``flush`` run was also built outside the flow against a copy of the RTL with the five pre-change FIFO and reset files (see Counterexamples of the Murphi models), with the same Verilator options as sign-off, and run for seeds 1 to 16. Every run passed.
 
 Mutants
 ~~~~~~~
@@ -594,7 +594,7 @@ The ``slots`` runs give these lines:
    steady count: 16 report slots held, 16 with the count at exactly 96, 0 not governed, lead 3 slots
    steady count of 96: 16 governed report slots, 16 reports issued
 
-Each new check was also run on a bad input. The first row is the RTL patches as they stood before the review. The others take the reviewed RTL patches with one line altered as the row says, built by hand with sign-off's Verilator options.
+Each new check was also run on a bad input. The first row is the RTL patches as they stood before the review. The others take the reviewed RTL patches with one line altered as the row says, built outside the flow with sign-off's Verilator options.
 
 .. list-table::
    :header-rows: 1

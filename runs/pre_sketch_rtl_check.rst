@@ -166,4 +166,4 @@ The mutants of the first run were answered by testbench cases that landed meanwh
 Not checked
 -----------
 
-The 33 CRC index bits rest in sign-off on random cycles, and the BDD proof above was run once by hand. In the third build the congestion estimate of ``report_place.tcl`` stopped with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (126, 108) usage=65535 limit=2600``. The placed database had been written and checked by then, so the build went on from the clock tree, and that build has no placement report or layout picture. Global routing of the same placement passed with no overflow. The die grew by 1.1 um in width and 0.5 um in height, and the pins moved, so a top built on the views of the second build must be built again on the new ones. The fast-corner hold slack of 2.6 ps is less than the 4 to 6 ps by which flat timing can read worse inside a block.
+The 33 CRC index bits rest in sign-off on random cycles, and the BDD proof above was run once, outside any make target. In the third build the congestion estimate of ``report_place.tcl`` stopped with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (126, 108) usage=65535 limit=2600``. The placed database had been written and checked by then, so the build went on from the clock tree, and that build has no placement report or layout picture. Global routing of the same placement passed with no overflow. The die grew by 1.1 um in width and 0.5 um in height, and the pins moved, so a top built on the views of the second build must be built again on the new ones. The fast-corner hold slack of 2.6 ps is less than the 4 to 6 ps by which flat timing can read worse inside a block.
