@@ -196,6 +196,7 @@ Not run or open
 ---------------
 
 * The full sign-off of both revised levels was run later on the hold-repaired base (``signoff_revision_run.rst``): the partition's revision gives SIGNOFF PASS, the top's gives the verdict recorded there, and both miss flat setup at two chain inputs of ``u_sketch_l3`` as the base does.
+* With the top's last repair aimed at 35 ps, the release run (``signoff_release_run.rst``) gives SIGNOFF PASS at the partition's revision and SIGNOFF OPEN on ``ir`` alone at the top's, and flat setup passes in both revisions.
 * The router stops with ``DRT-1231`` on untouched pins in every first round (``gen_row[3].u_row/_0277_`` in the partition, ``net4290`` at the top on the hold-repaired base), and each stop costs a full run of the router. The cause was not found.
 * The stage has no check of its own for opens after routing. Sign-off's ``routing`` is the only one.
 * At the top no changed net keeps its RTL name, so the changed cones are copied whole there.
