@@ -177,6 +177,8 @@ Every own check of revision 1 passed (``eco-checks``)::
      - 2
      - 3
 
+After the run, ``make handoff`` wrote the views of both levels of both revisions from this build into ``build/handoff/base/`` and ``build/handoff/rev1/``.
+
 Flow and sign-off at the top's ports
 ------------------------------------
 
