@@ -198,6 +198,12 @@ proc extract_all {stem} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(EXTRACT_SPEF)
   }
+
+  # Read the constraints again on the extracted wires
+  # The port budgets' reference register is then chosen from the routed
+  # arrivals, as sign-off chooses it, and not kept from the last stage.
+  read_sdc $::env(PRE_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # Report slack and limit violations

@@ -8,19 +8,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Report slack per corner
+source $::env(PRE_COMMON_DIR)/final_timing.tcl
+
+# Report the worst slack per corner over both modes
 foreach corner $::env(CORNERS) {
-  foreach side {max min} {
-    set worst [get_property [find_timing_paths -path_delay $side -scenes $corner] slack]
-    set total 0.0
-    set failing 0
-    foreach path [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set total [expr {$total + [get_property $path slack]}]
-      incr failing
-    }
-    puts [format "final: %s %s worst slack %.1f ps, total %.1f ps over %d endpoints" \
-      $corner $side $worst $total $failing]
+  foreach {side check} {max setup min hold} {
+    set worst [tcl::mathfunc::min [dict get $final_figures func,$corner,$check] [dict get $final_figures shift,$corner,$check]]
+    puts [format "final: %s %s worst slack %.1f ps" $corner $side $worst]
   }
 }
 report_checks -path_delay max -scenes slow -digits 1 -fields {slew cap fanout}
