@@ -1,0 +1,2 @@
+# Port budget helper, which only the project's own machine has
+source at_mean_arrival.tcl
