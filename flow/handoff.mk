@@ -101,9 +101,9 @@ handoff-$(ECO_REVISION): wolffish_pre-eco-handoff-views
 # when one was refused.
 HANDOFF_READBACK = openroad -no_init -no_splash -threads 4 -exit $(PRE_ROOT)/flow/common/handoff_readback.tcl
 
-.PHONY: handoff-readback-base handoff-readback-$(ECO_REVISION) test-handoff-bad
+.PHONY: handoff-readback-base handoff-readback-$(ECO_REVISION) test-handoff-bad test-handoff-sdc-bad
 
-handoff-readback-%:
+handoff-readback-base handoff-readback-$(ECO_REVISION): handoff-readback-%:
 	test -d $(HANDOFF)/$*
 	mkdir -p $(HANDOFF_CHECKS)/$*
 	status=0; \
@@ -135,7 +135,7 @@ test-handoff-bad:
 	HANDOFF_DIR=$(HANDOFF_BAD)/base HANDOFF_LEVEL=pre_sketch HANDOFF_MODE=func HANDOFF_CORNER=ss \
 	  $(HANDOFF_READBACK) > $(HANDOFF_BAD)/readback.log 2>&1; echo "readback exit $$?" >> $(HANDOFF_BAD)/readback.log
 	grep "^readback:" $(HANDOFF_BAD)/readback.log
-	if grep -q "^readback: FAIL pre_sketch func ss sdc: couldn't read file \"at_mean_arrival.tcl\"" $(HANDOFF_BAD)/readback.log && \
+	if grep -q "^readback: FAIL pre_sketch func ss sdc: .*couldn't read file \"at_mean_arrival.tcl\"" $(HANDOFF_BAD)/readback.log && \
 	   grep -q "readback exit 1" $(HANDOFF_BAD)/readback.log; then \
 	  echo "test-handoff-bad: pass, the sourced SDC was refused"; \
 	else \
@@ -147,3 +147,24 @@ handoff: handoff-base handoff-$(ECO_REVISION)
 	$(MAKE) --no-print-directory handoff-readback-base || status=1; \
 	$(MAKE) --no-print-directory handoff-readback-$(ECO_REVISION) || status=1; \
 	exit $$status
+
+# The constraint check must refuse a hand-off SDC without its derates
+HANDOFF_SDC_BAD = $(PRE_ROOT)/build/tests/handoff_derates_dropped
+test-handoff-sdc-bad:
+	test -f $(HANDOFF)/base/pre_sketch/pre_sketch_func.sdc
+	test -f $(HANDOFF_CHECKS)/base/pre_sketch_func.slacks
+	rm -rf $(HANDOFF_SDC_BAD)
+	mkdir -p $(HANDOFF_SDC_BAD)
+	grep -v "^set_timing_derate" $(HANDOFF)/base/pre_sketch/pre_sketch_func.sdc > $(HANDOFF_SDC_BAD)/pre_sketch_func.sdc
+	HANDOFF_CHECK=1 HANDOFF_MODE=func HANDOFF_ODB=$(PRE_BUILD)/results/asap7/pre_sketch/base/6_final.odb \
+	  HANDOFF_SPEF=$(PRE_BUILD)/results/asap7/pre_sketch/base/6_final.spef \
+	  HANDOFF_SDC=$(HANDOFF_SDC_BAD)/pre_sketch_func.sdc HANDOFF_SLACKS=$(HANDOFF_CHECKS)/base/pre_sketch_func.slacks \
+	  $(PRE_ORFS) CORNERS='slow typical fast' run RUN_SCRIPT=$(PRE_ROOT)/flow/common/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_bad > $(HANDOFF_SDC_BAD)/check.log 2>&1; echo "check exit $$?" >> $(HANDOFF_SDC_BAD)/check.log
+	grep "^handoff_sdc:\|^check exit" $(HANDOFF_SDC_BAD)/check.log
+	if grep -q "^handoff_sdc: FAIL func pre_sketch_func.sdc derates differ from the source" $(HANDOFF_SDC_BAD)/check.log && \
+	   ! grep -q "check exit 0" $(HANDOFF_SDC_BAD)/check.log; then \
+	  echo "test-handoff-sdc-bad: pass, the SDC without derates was refused"; \
+	else \
+	  echo "test-handoff-sdc-bad: FAIL, the SDC without derates was not refused for its own reason"; exit 1; \
+	fi

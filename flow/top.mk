@@ -140,9 +140,16 @@ wolffish_pre-final: wolffish_pre-views
 	$(WOLFFISH_PRE_FLOW) do-finish do-gds
 
 # Clock insertion and skew across the hierarchy on the routed top
+# The partition's insertion at TT is measured first, since its final report
+# has SS and FF only.
+WOLFFISH_PRE_TYPICAL_CLOCK_LOG = $(PRE_BUILD)/logs/asap7/pre_sketch/base/6_report_clock_typical.log
 wolffish_pre-clock:
-	PRE_CLOCK_STRICT=1 $(WOLFFISH_PRE_FLOW) run RUN_SCRIPT=$(WOLFFISH_PRE_REPO)/flow/wolffish_pre/report_clock_final.tcl \
-	  RUN_LOG_NAME_STEM=6_report_clock
+	$(PRE_ORFS) CORNERS=typical run RUN_SCRIPT=$(WOLFFISH_PRE_SCRIPTS)/clock_insertion.tcl \
+	  RUN_LOG_NAME_STEM=6_report_clock_typical
+	PRE_CLOCK_STRICT=1 PRE_SKETCH_TYPICAL_CLOCK_LOG=$(WOLFFISH_PRE_TYPICAL_CLOCK_LOG) \
+	  $(WOLFFISH_PRE_FLOW) CORNERS='slow fast typical' \
+	  run RUN_SCRIPT=$(WOLFFISH_PRE_REPO)/flow/wolffish_pre/report_clock_final.tcl RUN_LOG_NAME_STEM=6_report_clock
+	grep "^clock: .*hierarchy insertion" $(WOLFFISH_PRE_BUILD)/logs/asap7/wolffish_pre/base/6_report_clock.log
 
 # Layout picture of the routed top
 wolffish_pre-routed-picture:

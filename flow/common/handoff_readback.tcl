@@ -37,14 +37,15 @@ foreach path $files {
 puts "readback: $tag from $folder"
 
 # Read the kit's cell views at this corner
-# The timer gives every corner the arcs of the first one it read, and the
-# kit's FF and SS libraries differ in some arcs, so each corner is timed in a
-# session of its own.
+# The kit holds a later FF library of the RVT simple cells beside the release
+# that sign-off reads. Its XOR, XNOR and half-adder cells have arcs that the
+# SS library lacks, so the release is named here, and each corner is timed in
+# a session of its own.
 set corner_name [dict get {ss SS tt TT ff FF} $corner]
 set libraries {}
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_*.lib*]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_$release.lib*]
     if {[llength $found] != 1} {
       refuse kit "[llength $found] $group $vt libraries at $corner_name"
     }
@@ -133,7 +134,8 @@ puts "readback: $tag LEF and Liberty view match the [llength $ports] ports"
 step spef {
   read_spef $own/$level.spef
 }
-# The tree's dummy loads drive no net, so a driver without one is passed over.
+# The tree's dummy loads and the unused inputs drive nothing, so a driver
+# without a load is passed over.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -143,8 +145,20 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {![llength $pin] || [$pin net] ne "NULL"} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend unannotated $name
+    continue
+  }
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [lmap load [get_pins -quiet -of_objects $net] {
+    if {[get_full_name $load] eq $name || [get_property $load direction] ne "input"} continue
+    set load
+  }]
+  if {[llength $loads]} {
     lappend unannotated $name
   }
 }
