@@ -6,7 +6,7 @@ wolffish-PRE is delivered as the routed top level ``wolffish_pre``, which holds 
 Views
 -----
 
-``make handoff`` collects the views of each revision and level from a routed build into ``build/handoff/REVISION/LEVEL/``. Nothing of it is committed.
+``make handoff`` collects the views of each revision and level from a routed build into ``build/handoff/REVISION/LEVEL/`` and then reads every folder back as described below. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +21,93 @@ Views
      - Timing models, each written in a session with only its own corner loaded
    * - ``LEVEL.v``
      - Final netlist
-   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
-     - Parasitics of the routed database
+   * - ``LEVEL.spef``
+     - Parasitics of the routed database, from the kit's one extraction rule set
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of the functional and the scan shift mode
+     - Constraints of the functional and the scan shift mode, written from the final database
    * - ``LEVEL.odb``
      - Routed OpenROAD database
 
-The kit has one extraction rule set, so the three SPEF files hold the same parasitics. The timing models are written without a driving cell on the inputs and without the 5% on-chip variation derate of the cells, because your own constraints add both. The memories keep the part of their derate that goes beyond the cells', since they have only a typical view. Timing through the memories and their power are estimates for that reason.
+The timing models are written without a driving cell on the inputs and without the 5% on-chip variation derate of the cells, because your own constraints add both. The memories keep the part of their derate that goes beyond the cells', since they have only a typical view. Timing through the memories and their power are estimates for that reason.
 
-The constraints read ``/opt/signoff/sdc.tcl`` for the procedure ``at_mean_arrival``, which counts a port budget from the mean clock arrival at the port registers. In a chip flow without that file, replace each call with the mean arrival that the top's clock report gives.
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 kit has a single extraction rule set with one RC model, so each level has exactly one SPEF and no RC corner is named in the file name. Sign-off timed SS, TT and FF with that one extraction (it extracts again with the same rules and obtains the same values), and the read-back below does the same. You must read ``LEVEL.spef`` at every corner.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints under ``constraints/`` count each port budget from the mean clock arrival at the port registers, through a helper of the sign-off command that is not handed over. The hand-off SDC is therefore written by ``write_sdc`` in a session that holds the final database, its SPEF and the SS, TT and FF libraries. The source constraints are read there as sign-off reads them, with the clock tree marked as built and, in the functional mode, ``scan_mode`` and ``scan_en`` held at 0. Every port budget then names its reference register with ``-reference_pin``, and no file reads another one. Times are in ps, the unit of the kit's Liberty files.
+
+The helper picks the register whose arrival is nearest the mean at every loaded corner. Because all three corners are loaded, one register serves SS, TT and FF alike. Sign-off times one corner per session and can pick a different register at each corner. The table gives the chosen register's largest distance from the mean arrival at any of the three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Clock
+     - Largest distance from the mean, base (ps)
+     - Largest distance from the mean, revision 1 (ps)
+   * - ``pre_sketch`` functional
+     - ``clk_core``
+     - 0.3
+     - 0.4
+   * - ``pre_sketch`` shift
+     - ``clk_core``
+     - 0.0
+     - 0.1
+   * - ``wolffish_pre`` functional
+     - ``clk_core``
+     - 1.8
+     - 1.9
+   * - ``wolffish_pre`` shift
+     - ``clk_core``
+     - 0.9
+     - 0.7
+   * - ``wolffish_pre``, both modes
+     - ``clk_rpt``
+     - 0.1
+     - 0.1
+
+Each file is read back on the same database before it is handed over. Its derates (5% on cells and nets, 10% on the memories) and the setup and hold slack of every endpoint at every corner must equal those of the source constraints.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends with ``make handoff-readback-base`` and ``make handoff-readback-rev1``. Each level, mode and corner is read in a fresh OpenROAD session with nothing but the revision's folder and the kit's cell views: the ASAP7 standard cells of the three thresholds and the memories' LEF and Liberty under ``$FLOW_HOME/platforms/asap7``. The top reads the partition's LEF and Liberty view from ``REVISION/pre_sketch/``. A session fails when a file is missing, when an instance has no Liberty cell, when the level's LEF or Liberty view has other ports than its netlist, when a net with a driver has no parasitics, when a name in the SDC matches nothing, or when ``check_setup -verbose`` reports anything (an unconstrained endpoint, an unclocked register, a loop). Recovery, removal and clock gating checks are enabled, as in sign-off.
+
+The read-back uses the kit's libraries of one release (AO and OA 211120, INVBUF 220122, SEQ 220123, SIMPLE 211120), as sign-off does. The kit also holds a later FF library of the RVT simple cells (250407), whose XOR, XNOR and half-adder cells have arcs that the SS library lacks. OpenSTA matches the arcs of every corner with those of the first corner read, so each corner is read in a session of its own.
+
+The functional mode reads back clean at every level and corner. The worst slacks below are the read-back's, in ps, with sign-off's in parentheses where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, functional mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - ``pre_sketch``, base
+     - +18.1 / +24.9
+     - +174.9 (+174.6) / +14.6
+     - +212.4 (+214.2) / +7.1
+   * - ``wolffish_pre``, base
+     - +30.2 (+27.7) / +22.8
+     - +142.3 (+143.4) / +17.7
+     - +197.5 (+197.4) / +8.9
+   * - ``pre_sketch``, revision 1
+     - +17.8 / +25.2
+     - +175.6 (+177.6) / +14.4
+     - +213.0 (+213.8) / +7.1
+   * - ``wolffish_pre``, revision 1
+     - +28.4 (+24.5) / +22.7
+     - +144.5 (+144.4) / +18.0
+     - +200.0 (+198.2) / +8.8
+
+The hand-off SDC uses one reference register for all corners where sign-off picks one at each corner, and sign-off reads the SEQ libraries without the clock gates' condition described below. The differences in setup have not been divided between these two causes. Note that at the top's SS corner the hand-off SDC reads 2.5 ps (base) and 3.9 ps (revision 1) better than sign-off. Use sign-off's figures as the engine's.
+
+The shift mode is refused at every corner with the kit's SEQ libraries as delivered: ``check_setup`` reports 4,160 unconstrained endpoints in the partition and 1,201 in the top, the scan inputs and data inputs of registers behind clock gates and the top's ``scan_out[64]`` to ``scan_out[70]``. The kit's clock gate cells (``ICGx*``) carry the condition ``when : "(ENA) + (!ENA * SE)"`` on their timing arcs, and with ``scan_mode`` held at 1 the timer then clocks no register behind them. Sign-off reads copies of the SEQ libraries with that condition removed. Remove it from your copies of all nine SEQ libraries before you time the shift mode. With it removed, the base reads back clean at SS (partition setup +8451.7 ps and hold +24.9 ps, top +364.8 ps and +22.8 ps).
 
 Outline and pins
 ----------------
@@ -65,12 +142,16 @@ Clock
      - 469.4 to 532.5
      - 63.1
      - ``make wolffish_pre-clock``
+   * - TT
+     - 350.8 to 412.0
+     - 61.2
+     - ``make wolffish_pre-clock``
    * - FF
      - 284.0 to 343.5
      - 59.5
      - ``make wolffish_pre-clock``
 
-The figures come from the release run of both revisions (``runs/signoff_release_run.rst``). The requirements allow at most 595 ps of insertion and 100 ps of skew across the hierarchy. No figure at TT has been run.
+The SS and FF figures come from the run record *Release run of both revisions*, and the TT figure from ``make wolffish_pre-clock`` on a copy of that build, as the run record *Hand-off read-back* describes. At TT the partition's own insertion is 157.1 to 188.1 ps, measured on its routed database in a session with only TT loaded, because its final report gives SS and FF alone. The requirements allow at most 595 ps of insertion and 100 ps of skew across the hierarchy. The TT figure of revision 1 has not been run.
 
 ``clk_rpt`` enters on the west edge beside the report pins and clocks only the report FIFO's write side and its synchronizers. It is asynchronous to ``clk_core``, and you need not balance it.
 
