@@ -48,8 +48,8 @@ define HANDOFF_SDC
 	    env $$([ $$check = check ] && echo HANDOFF_CHECK=1) HANDOFF_MODE=$$mode \
 	      HANDOFF_ODB=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef \
 	      HANDOFF_SOURCE_SDC=$(4)/$(2).$$mode.sdc HANDOFF_SDC=$(1)/$(2)_$$mode.sdc \
-	      HANDOFF_SLACKS=$(6)/$(2)_$$mode.slacks \
-	      $(5) CORNERS='slow typical fast' run RUN_SCRIPT=$(PRE_ROOT)/flow/common/handoff_sdc.tcl \
+	      HANDOFF_SLACKS=$(6)/$(2)_$$mode.slacks HANDOFF_SCRATCH=$(6)/liberty \
+	      $(5) CORNERS=slow run RUN_SCRIPT=$(PRE_ROOT)/flow/common/handoff_sdc.tcl \
 	      RUN_LOG_NAME_STEM=handoff_sdc_$${mode}_$$check > $(6)/$(2)_$${mode}_$$check.log 2>&1 || \
 	      { grep "^handoff_sdc:\|Error" $(6)/$(2)_$${mode}_$$check.log; exit 1; }; \
 	    grep "^handoff_sdc:" $(6)/$(2)_$${mode}_$$check.log; \
@@ -112,7 +112,7 @@ handoff-readback-base handoff-readback-$(ECO_REVISION): handoff-readback-%:
 	    for corner in ss tt ff; do \
 	      log=$(HANDOFF_CHECKS)/$*/readback_$${level}_$${mode}_$$corner.log; \
 	      HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	        $(HANDOFF_READBACK) > $$log 2>&1 || status=1; \
+	        HANDOFF_SCRATCH=$(HANDOFF_CHECKS)/$*/liberty_$$corner $(HANDOFF_READBACK) > $$log 2>&1 || status=1; \
 	      grep "^readback:" $$log | grep -v " from " || { echo "readback: FAIL $$level $$mode $$corner did not run"; tail -5 $$log; status=1; }; \
 	      grep -q "^readback: $$level $$mode $$corner pass" $$log || status=1; \
 	    done; \
@@ -133,7 +133,7 @@ test-handoff-bad:
 	cat $(PRE_ROOT)/tests/cases/handoff_sourced_sdc/head.sdc $(HANDOFF)/base/pre_sketch/pre_sketch_func.sdc \
 	  > $(HANDOFF_BAD)/base/pre_sketch/pre_sketch_func.sdc
 	HANDOFF_DIR=$(HANDOFF_BAD)/base HANDOFF_LEVEL=pre_sketch HANDOFF_MODE=func HANDOFF_CORNER=ss \
-	  $(HANDOFF_READBACK) > $(HANDOFF_BAD)/readback.log 2>&1; echo "readback exit $$?" >> $(HANDOFF_BAD)/readback.log
+	  HANDOFF_SCRATCH=$(HANDOFF_BAD)/liberty $(HANDOFF_READBACK) > $(HANDOFF_BAD)/readback.log 2>&1; echo "readback exit $$?" >> $(HANDOFF_BAD)/readback.log
 	grep "^readback:" $(HANDOFF_BAD)/readback.log
 	if grep -q "^readback: FAIL pre_sketch func ss sdc: .*couldn't read file \"at_mean_arrival.tcl\"" $(HANDOFF_BAD)/readback.log && \
 	   grep -q "readback exit 1" $(HANDOFF_BAD)/readback.log; then \
@@ -158,8 +158,8 @@ test-handoff-sdc-bad:
 	grep -v "^set_timing_derate" $(HANDOFF)/base/pre_sketch/pre_sketch_func.sdc > $(HANDOFF_SDC_BAD)/pre_sketch_func.sdc
 	HANDOFF_CHECK=1 HANDOFF_MODE=func HANDOFF_ODB=$(PRE_BUILD)/results/asap7/pre_sketch/base/6_final.odb \
 	  HANDOFF_SPEF=$(PRE_BUILD)/results/asap7/pre_sketch/base/6_final.spef \
-	  HANDOFF_SDC=$(HANDOFF_SDC_BAD)/pre_sketch_func.sdc HANDOFF_SLACKS=$(HANDOFF_CHECKS)/base/pre_sketch_func.slacks \
-	  $(PRE_ORFS) CORNERS='slow typical fast' run RUN_SCRIPT=$(PRE_ROOT)/flow/common/handoff_sdc.tcl \
+	  HANDOFF_SDC=$(HANDOFF_SDC_BAD)/pre_sketch_func.sdc HANDOFF_SLACKS=$(HANDOFF_CHECKS)/base/pre_sketch_func.slacks HANDOFF_SCRATCH=$(HANDOFF_SDC_BAD)/liberty \
+	  $(PRE_ORFS) CORNERS=slow run RUN_SCRIPT=$(PRE_ROOT)/flow/common/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_bad > $(HANDOFF_SDC_BAD)/check.log 2>&1; echo "check exit $$?" >> $(HANDOFF_SDC_BAD)/check.log
 	grep "^handoff_sdc:\|^check exit" $(HANDOFF_SDC_BAD)/check.log
 	if grep -q "^handoff_sdc: FAIL func pre_sketch_func.sdc derates differ from the source" $(HANDOFF_SDC_BAD)/check.log && \

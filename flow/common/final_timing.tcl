@@ -7,31 +7,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PRE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Copy the clock gates' Liberty without the enable condition
-# The condition makes GCLK follow CLK only while ENA or SE is high, so a gate
-# that the shift mode holds open by a constant passes no clock in OpenSTA.
-# Sign-off times with copies that leave it out, and so do these sessions.
-set liberty_dir $::env(OBJECTS_DIR)/routed_liberty
-file mkdir $liberty_dir
+# Read the clock gates as sign-off reads them
+source $::env(PRE_COMMON_DIR)/gate_liberty.tcl
 foreach corner $::env(CORNERS) {
-  set libraries {}
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {[string match *_SEQ_* [file tail $library]]} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set count [regsub -all {(timing_type : combinational_fall;\n)( *)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1\2} text]
-      if {$count == 0} {
-        error "final: no clock gate condition in $library"
-      }
-      set library $liberty_dir/[file tail $library]
-      set file [open $library w]
-      puts -nonewline $file $text
-      close $file
-    }
-    lappend libraries $library
-  }
-  set routed_libraries($corner) $libraries
+  set routed_libraries($corner) [lmap library $::env([string toupper $corner]_LIB_FILES) {
+    gate_liberty_copy $library $::env(OBJECTS_DIR)/routed_liberty
+  }]
 }
 
 # Time each mode and corner in a session of its own

@@ -53,6 +53,13 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 lappend libraries $kit/lib/NLDM/fakeregfile_128x64.lib $kit/lib/NLDM/fakeram_256x64.lib
+
+# Read the clock gates as sign-off reads them
+# The integration notes ask you to make the same copy of the kit's library.
+source [file join [file dirname [info script]] gate_liberty.tcl]
+step kit {
+  set libraries [lmap path $libraries { gate_liberty_copy $path $::env(HANDOFF_SCRATCH) }]
+}
 if {[llength $partition]} {
   lappend libraries [lindex $partition 1]
 }

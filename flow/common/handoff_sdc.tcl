@@ -4,7 +4,14 @@ source [file join [file dirname [info script]] handoff_timing.tcl]
 set mode $::env(HANDOFF_MODE)
 set out $::env(HANDOFF_SDC)
 
-# Load every corner with the final database and its extraction
+# Load the corners with the final database and its extraction
+# The clock gates are read as sign-off reads them, or the shift mode's mean
+# arrival would leave out every gated register.
+source $::env(PRE_COMMON_DIR)/gate_liberty.tcl
+foreach corner $::env(CORNERS) {
+  set key [string toupper $corner]_LIB_FILES
+  set ::env($key) [lmap library $::env($key) { gate_liberty_copy $library $::env(HANDOFF_SCRATCH) }]
+}
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)
