@@ -7,7 +7,7 @@ set out $::env(HANDOFF_SDC)
 # Load the corners with the final database and its extraction
 # The clock gates are read as sign-off reads them, or the shift mode's mean
 # arrival would leave out every gated register.
-source $::env(PRE_COMMON_DIR)/gate_liberty.tcl
+source [file join [file dirname [info script]] gate_liberty.tcl]
 foreach corner $::env(CORNERS) {
   set key [string toupper $corner]_LIB_FILES
   set ::env($key) [lmap library $::env($key) { gate_liberty_copy $library $::env(HANDOFF_SCRATCH) }]

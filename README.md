@@ -4,7 +4,15 @@ wolffish-PRE is the prefix reputation engine of one 400GbE pipeline of a DDoS sc
 
 ![wolffish_pre routed](runs/wolffish_pre_routed.png)
 
-Release 1.0 is commit `cad503d`, tagged `v1.0`. One `make signoff` from a clean clone rebuilt both levels of the base and of revision 1 to GDS and judged them (`runs/signoff_release_run.rst`). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The top is therefore **not signed off** by the command, and only its `ir` item is open.
+Release 1.0 is commit `cad503d`. One `make signoff` from a clean clone rebuilt both levels of the base and of revision 1 to GDS and judged them (`runs/signoff_release_run.rst`). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The top is therefore **not signed off** by the command, and only its `ir` item is open.
+
+## Releases
+
+A release is named by its commit, because a tag does not travel with the repository as it is delivered. The commits after the newest release are work toward the next one and have not been judged by a full `make signoff` run.
+
+| Release | Commit | What changed | `pre_sketch` | `pre_sketch` revision 1 | `wolffish_pre` | `wolffish_pre` revision 1 | Run record |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `cad503d` | Both levels and revision 1 to GDS, hand-off views | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release_run.rst` |
 
 ## Targets
 
