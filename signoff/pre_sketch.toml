@@ -33,6 +33,12 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# The partition driven at its own ports, with operation orders that the top never issues
+[[extra_bench]]
+top = "pre_sketch_tb"
+files = ["model/pre_model_pkg.sv", "tb/pre_sketch_tb.sv"]
+plusargs = ["+test=sweep_repeat"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
