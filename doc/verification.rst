@@ -436,7 +436,14 @@ The ``flush`` run was also built outside the flow against a copy of the RTL with
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. At the partition level it draws them in the modules of ``pre_sketch`` and applies each to all four instances. The numbers below are the caught rows of ``mutants/mutants.csv`` in each output folder. The column Before gives the run before the level 3 case of ``collide`` (``signoff run signoff/wolffish_pre.toml --only lock,design,bench,mutants -j 4 --out build/mutants-top``, and the partition's figures of the run before it), and the column Now gives the runs above. Both columns count the same draw. The isolated-row fixes described below had raised the figures from 23, 18, 26 and 18, in the order of the table, on an earlier draw of the top.
+Sign-off draws 30 mutants over all modules and 20 in control logic. At the partition level it draws them in the modules of ``pre_sketch`` and applies each to all four instances. The numbers below are the caught rows of ``mutants/mutants.csv`` in each output folder, all from the same draw. The partition's figures come from these runs, before and after the partition bench was added:
+
+.. code-block:: sh
+
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-base
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-3
+
+The top's figures are those of ``build/mutants-top-2`` (see Results). The top's bench was not changed with the partition bench, so the top was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -444,37 +451,70 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. At the parti
    * - Level
      - Draw
      - Bar
-     - Before
-     - Now
+     - Caught before the partition bench
+     - Caught now
+     - Run
    * - ``pre_sketch``
      - all
      - 26 (85%)
      - 28
-     - 28
-   * - ``pre_sketch``
-     - control
-     - 14 (70%)
-     - 19
-     - 19
-   * - ``wolffish_pre``
-     - all
-     - 26 (85%)
      - 29
+     - ``build/mutants-part-3``
+   * - ``pre_sketch``
+     - control
+     - 14 (70%)
+     - 19
+     - 19
+     - ``build/mutants-part-3``
+   * - ``wolffish_pre``
+     - all
+     - 26 (85%)
      - 30
+     - 30
+     - ``build/mutants-top-2``
    * - ``wolffish_pre``
      - control
      - 14 (70%)
      - 20
      - 20
+     - ``build/mutants-top-2``
 
-The main cause of the survivors was in the bench. Verilator 5.046 reads a variable that a loop both writes and passes to a function as its initial value after the loop. The loops that picked an isolated key and its raising keys were of that kind, so the raising reports never reached the tested key's counters and no collision case read its row alone. A row then hid a wrong value behind the minimum, for example the stale word that a sweep wrote into row 2 when its clock gate stayed closed. The loops now keep each candidate inside the loop and copy it out, and the alone check above stops the run if a row is not alone. With this fix alone, the existing cases caught the doubled value with bit 8 stuck at 1, the early forward's extra halving and the stuck clock gate.
+Sign-off prints the first two lines below for the partition in ``build/mutants-part-3``, and its ``report.json`` holds the other two, one for each draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 176 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+   96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
+
+An extra bench does not count at a release, so the partition's release figure over all modules stays at 28 of 30. The mutants check took 147 s in ``build/mutants-part-base`` and 176 s with the extra bench.
+
+The main cause of earlier survivors was in the bench. Verilator 5.046 reads a variable that a loop both writes and passes to a function as its initial value after the loop. The loops that picked an isolated key and its raising keys were of that kind, so the raising reports never reached the tested key's counters and no collision case read its row alone. A row then hid a wrong value behind the minimum, for example the stale word that a sweep wrote into row 2 when its clock gate stayed closed. The loops now keep each candidate inside the loop and copy it out, and the alone check above stops the run if a row is not alone. With this fix alone, the existing cases caught the doubled value with bit 8 stuck at 1, the early forward's extra halving and the stuck clock gate.
 
 The window cases, the word swept after six other steps and the reports that double an unswept counter were added for the remaining survivors of the late forward over the eight lanes: a lane compare stuck at 1, a report kind compare that matched idle entries, and a newer-sets term stuck at 0. The key pairs that differ in every kept bit were added for the CRC taps that depend on key bits, although the drawn tap turned out to be a constant (see Known survivors). At the top, a same-word compare stuck at 1 in level 1 survived the first run with the new keys and was then caught by the word swept after six other steps.
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+Mutant 30 changes the halving term of one lane in the sweep step's forward, and the term acts only when the six-slot history holds an earlier sweep step of the same word. The top never issues that, because it sweeps each word once per sweep and 128 steps apart. ``tb/pre_sketch_tb.sv`` therefore drives ``pre_sketch`` at its own ports, as an ``[[extra_bench]]`` of ``signoff/pre_sketch.toml`` with the one run ``+test=sweep_repeat``. Sign-off runs it in ``coverage`` and ``mutants``.
+
+The bench rests on two statements of the interface specification. A sweep step halves its word (section Sweep), and every operation sees the effect of every operation in an earlier slot, whatever the distance (section Issue and ordering). Two sweep steps of one word must therefore quarter it. The specification's table of cases does not list this pair, and the top never issues it, so the case rests on the general rule alone.
+
+The bench checks ``est_data`` in every cycle against the reference model: the estimate of a lookup or the read data of a register read in the cycle after edge *k* + 10, and 0 in every other cycle. It uses the model's hash and estimate at level 0 with IPv6 keys, which the level does not mask, and halves the word in the model at each sweep step. ``op_sweep_active`` is low in every slot, as the top drives it for the first step of a sweep, so no counter is halved on reading. The run goes through these steps:
+
+1. The reset is held for 12 cycles, and ``SEED`` 0 to 3 and ``ROWS`` are read back at their reset values.
+2. 128 clear steps zero every word.
+3. 32 keys are found with one row on each lane of word 37 and the other three rows outside it. A report of 60,000 per key raises every row, a clear step zeroes word 37, and reports then give each of its 32 counters its own value, so each key's row on word 37 is its smallest counter. The bench stops with an error if one is not.
+4. Two sweep steps of word 37 are issued 1 to 6 slots apart, and each of the 32 counters is looked up in the next 32 slots. Every counter must read a quarter of its value.
+5. For every row and lane in turn, a sweep step of word 37 is followed by a report to that counter 1 to 5 slots later and by a second sweep step 2 to 6 slots after the first. The reported counter is halved once more after the report, and every other counter twice.
+
+The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes 0.05 s. On the mutant netlist of ``build/mutants-part-3`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains.
 
 Known survivors
 ~~~~~~~~~~~~~~~
 
-The partition keeps three survivors, and the top none. The three change no output of the engine, so no test at its ports can catch them. The reasons for 30 and 97 lie in the order in which the top issues operations, so both would be visible at the partition's own ports.
+The partition keeps two survivors, and the top none.
 
 .. list-table::
    :header-rows: 1
@@ -484,19 +524,42 @@ The partition keeps three survivors, and the top none. The three change no outpu
      - Why no output changes
    * - 6 (all)
      - ``pre_sketch_crc.sv`` line 42, row 1: bit 35 of the tap constant of CRC bit 1, which is 0, becomes 1
-     - CRC bit 1 is inverted for every key of row 1 at every level. This swaps lanes 0 and 2, 1 and 3, and so on, within every word of row 1. Reports, lookups, sweep and clear steps all pass through the same index, and sweep and clear steps work on whole words, so the swapped lanes are never seen.
-   * - 30 (all)
-     - ``pre_sketch_row.sv`` line 61, row 1: the halving term of one lane in the sweep step's forward needs a newer write to the lane instead of its absence
-     - The term only acts on a sweep entry of the word being swept. The top issues each word once per sweep and 128 steps apart, and the history holds the last six slots, so a sweep step never finds its own word there.
+     - CRC bit 1 is inverted for every lookup, report and register access of row 1. This swaps lanes 0 and 2, 1 and 3, and so on, within every word of row 1. Sweep and clear steps take their word from ``op_index`` and treat the eight lanes alike, and no operation at either level names a lane, so the swapped lanes are never seen. A proof on the mutated netlist confirms this (see below).
    * - 97 (control)
      - ``pre_sketch_centre.sv`` line 46: the reset of ``lookup_stage`` is lost
-     - The stage only chooses the source of ``est_data``. Every core reset is followed by the init walk, in which ``desc_ready`` stays low for 256 slots and nothing gives a result word, and eight cycles after the reset the stage has shifted out what it held.
+     - The stage only chooses the source of ``est_data``. Every core reset is followed by the init walk, in which ``desc_ready`` stays low for 256 slots and nothing gives a result word, and eight cycles after the reset the stage has shifted out what it held. The partition bench holds its reset for 12 cycles, which also shifts the stage out. The specification gives no shortest reset and no outcome for operations in flight at the partition's ports, so no test there was written.
+
+Mutant 30 (``pre_sketch_row.sv`` line 61, row 1, ``~newer_sets[position]`` inverted in the sweep step's forward) is caught by the partition bench (see Partition bench).
+
+Mutant 6 moves each counter of row 1 to a fixed counter of the same word, whatever the key and seed. It is therefore the design with both macros of row 1 wired with lanes 0, 1 and lanes 2, 3 of each 64-bit word swapped. Sign-off sets aside a mutant that inverts one address bit at every access, but this one changes the write mask and the lanes of the write data, not an address pin, so it stays a survivor. ``tb/lane_swap_proof.py`` checks the claim on the netlist that sign-off writes. It builds a miter of the mutated ``pre_sketch`` with no mutant on and with one mutant on, and the second copy sees its row 1 macros through that lane swap. Both copies read the same free word from each macro in every cycle, and the miter requires ``est_data``, the seeds and every macro pin to agree, with the mask and the data swapped back for row 1. Write data is compared under the mask. Equal write pins keep the two memories equal up to the swap, so the free read word stands for any memory contents. Clock gates become enables of their flops, and every flop starts at zero, as in sign-off's own proofs. SymbiYosys then runs ABC's PDR on it.
+
+.. code-block:: sh
+
+   python3 tb/lane_swap_proof.py build/mutants-part-3/mutants --mutant 6 --row 1 --out build/lane-proof-6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Row seen with swapped lanes
+     - Outcome
+   * - 6
+     - 1
+     - ``Property proved.  Time =    95.59 sec``, ``PROOF PASS``
+   * - 6
+     - none
+     - ``PROOF FAIL``: the row 1 write mask differs at step 8
+   * - 30
+     - none
+     - ``PROOF FAIL``: the row 1 write data differs at step 14
+
+The proof holds for every input sequence at the partition's ports, including orders that the top never issues, from a start of zeros. From any other start the memories of the two copies would have to hold the same contents up to the swap, and the specification defines no memory contents before the first clear walk. Mutant 6 therefore changes no behaviour that the specification defines at either level.
 
 The top's last survivor was mutant 9 of its draw, in the CRC of level 3, row 0 (``pre_sketch_crc.sv`` line 42, bit 2 of the 81-bit input of the XOR of index bit 8). Yosys has already folded ``message & TAPS`` before the draw, and bit 2 of that input, the tap of seed bit 2, is the constant 0. The mutant makes it 1, as the netlist in ``mutants/mutated.v`` shows, so it does not add seed bit 2 but inverts index bit 8 of every access to that row, whatever the seed.
 
 Such a mutant moves every counter of the row to another fixed counter, 32 words away. Keys that share a counter under the true hash share one under the mutant too, so no choice of keys or seeds can tell them apart, and lookups, reports, the forwards and the clear walk all see the same values. Only the sweep sees the move, because it halves the words in order of their number. The logical values still agree on both sides of the sweep, because an unswept counter is halved on reading and a report writes twice its value there, with one exception. A report of U above 32,767 to a counter that is not yet swept leaves 32,767.
 
-The last case of ``collide`` uses that exception. With the sweep stopped at word 96, a key with row 0 of level 3 on word 95 takes a report of 40,000 and must read 40,000, and under the mutant its counter lies on word 127, which is not swept, and reads 32,767. A key on word 96 must read 32,767, and under the mutant lies on word 64 and reads 40,000. Each key's other rows lie on swept words and hold 40,000, so row 0 gives the level's estimate. On the mutant netlist that sign-off wrote, with mutant 9 switched on, ``collide`` then failed with six wrong classes, for example ``result 0cb00d54, expected 1cb00d54``. The run above catches mutant 9 in ``collide``. A mutant of the same kind on index bits 0 to 2 only swaps lanes inside every word, which no sweep sees, so it would stay a survivor like mutant 6.
+The last case of ``collide`` uses that exception. With the sweep stopped at word 96, a key with row 0 of level 3 on word 95 takes a report of 40,000 and must read 40,000, and under the mutant its counter lies on word 127, which is not swept, and reads 32,767. A key on word 96 must read 32,767, and under the mutant lies on word 64 and reads 40,000. Each key's other rows lie on swept words and hold 40,000, so row 0 gives the level's estimate. On the mutant netlist that sign-off wrote, with mutant 9 switched on, ``collide`` then failed with six wrong classes, for example ``result 0cb00d54, expected 1cb00d54``. The run above catches mutant 9 in ``collide``. A mutant of the same kind on index bits 0 to 2 only swaps lanes inside every word, which no sweep sees, so it stays a survivor like mutant 6.
 
 The two survivors of the FIFO write side's flush in an earlier draw belonged to the RTL before the FIFO change and are no longer drawn.
 
