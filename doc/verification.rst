@@ -509,7 +509,7 @@ The bench checks ``est_data`` in every cycle against the reference model: the es
 4. Two sweep steps of word 37 are issued 1 to 6 slots apart, and each of the 32 counters is looked up in the next 32 slots. Every counter must read a quarter of its value.
 5. For every row and lane in turn, a sweep step of word 37 is followed by a report to that counter 1 to 5 slots later and by a second sweep step 2 to 6 slots after the first. The reported counter is halved once more after the report, and every other counter twice.
 
-The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes 0.05 s. On the mutant netlist of ``build/mutants-part-3`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains.
+The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes 0.05 s. On the mutant netlist of ``build/mutants-part-3`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains. The run also passes on a copy of the tree with the four patches of revision 1 applied (``signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-part-coverage``, from the copy's root).
 
 Known survivors
 ~~~~~~~~~~~~~~~

@@ -75,7 +75,7 @@ module pre_sketch_tb;
     return random_state;
   endfunction
 
-  // Clock, edge count and watchdog
+  // Run the clock, count edges and guard the run
   initial begin : clock
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
     forever begin
@@ -234,7 +234,7 @@ module pre_sketch_tb;
     model = new(0);
     void'($value$plusargs("test=%s", test_name));
 
-    // Reset
+    // Reset the partition
     rst_core_n = 0;
     idle(12);
     @(negedge clk_core);
@@ -244,7 +244,7 @@ module pre_sketch_tb;
     phase("reset released");
     idle(4);
 
-    // Reset values of the partition registers
+    // Read the registers' reset values
     for (int row = 0; row < ROWS; row++) register_read(7'(row), 16'hFFFF);
     register_read(7'h08, 16'(ROWS));
 
@@ -253,7 +253,7 @@ module pre_sketch_tb;
     idle(2);
     phase("clear walk done");
 
-    // Keys and their other rows high
+    // Find the keys and raise their other rows
     find_probes();
     for (int row = 0; row < ROWS; row++)
       for (int lane = 0; lane < LANES; lane++) begin
@@ -266,7 +266,7 @@ module pre_sketch_tb;
     look_all();
     phase("word filled and read back");
 
-    // Two sweep steps of the word, 1 to 6 slots apart
+    // Sweep the word twice, 1 to 6 slots apart
     // The later step must see the earlier one, so every counter is quartered.
     for (int distance = 1; distance <= 6; distance++) begin
       round++;
@@ -279,7 +279,7 @@ module pre_sketch_tb;
       phase($sformatf("two sweep steps %0d slots apart", distance));
     end
 
-    // Sweep step, report into the word, sweep step
+    // Report between two sweep steps of the word
     // The later step halves the reported counter once, and every other counter twice.
     for (int row = 0; row < ROWS; row++)
       for (int lane = 0; lane < LANES; lane++) begin
