@@ -441,7 +441,7 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. At the parti
 .. code-block:: sh
 
    signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-base
-   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-3
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-4
 
 The top's figures are those of ``build/mutants-top-2`` (see Results). The top's bench was not changed with the partition bench, so the top was not run again.
 
@@ -459,13 +459,13 @@ The top's figures are those of ``build/mutants-top-2`` (see Results). The top's 
      - 26 (85%)
      - 28
      - 29
-     - ``build/mutants-part-3``
+     - ``build/mutants-part-4``
    * - ``pre_sketch``
      - control
      - 14 (70%)
      - 19
      - 19
-     - ``build/mutants-part-3``
+     - ``build/mutants-part-4``
    * - ``wolffish_pre``
      - all
      - 26 (85%)
@@ -479,16 +479,16 @@ The top's figures are those of ``build/mutants-top-2`` (see Results). The top's 
      - 20
      - ``build/mutants-top-2``
 
-Sign-off prints the first two lines below for the partition in ``build/mutants-part-3``, and its ``report.json`` holds the other two, one for each draw:
+Sign-off prints the first two lines below for the partition in ``build/mutants-part-4``, and its ``report.json`` holds the other two, one for each draw:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 176 s
+   PASS  mutants      2 of 2 items passed, 192 s
            note: all: 93.3% by the design's own bench alone, which is what binds at a release
    96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
    95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
 
-An extra bench does not count at a release, so the partition's release figure over all modules stays at 28 of 30. The mutants check took 147 s in ``build/mutants-part-base`` and 176 s with the extra bench.
+An extra bench does not count at a release, so the partition's release figure over all modules stays at 28 of 30. The mutants check took 147 s in ``build/mutants-part-base`` and 192 s with the extra bench, and coverage 67 s and 97 s.
 
 The main cause of earlier survivors was in the bench. Verilator 5.046 reads a variable that a loop both writes and passes to a function as its initial value after the loop. The loops that picked an isolated key and its raising keys were of that kind, so the raising reports never reached the tested key's counters and no collision case read its row alone. A row then hid a wrong value behind the minimum, for example the stale word that a sweep wrote into row 2 when its clock gate stayed closed. The loops now keep each candidate inside the loop and copy it out, and the alone check above stops the run if a row is not alone. With this fix alone, the existing cases caught the doubled value with bit 8 stuck at 1, the early forward's extra halving and the stuck clock gate.
 
@@ -509,7 +509,7 @@ The bench checks ``est_data`` in every cycle against the reference model: the es
 4. Two sweep steps of word 37 are issued 1 to 6 slots apart, and each of the 32 counters is looked up in the next 32 slots. Every counter must read a quarter of its value.
 5. For every row and lane in turn, a sweep step of word 37 is followed by a report to that counter 1 to 5 slots later and by a second sweep step 2 to 6 slots after the first. The reported counter is halved once more after the report, and every other counter twice.
 
-The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes 0.05 s. On the mutant netlist of ``build/mutants-part-3`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains. The run also passes on a copy of the tree with the four patches of revision 1 applied (``signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-part-coverage``, from the copy's root).
+The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes under 0.1 s. On the mutant netlist of ``build/mutants-part-4`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains. The run also passes on a copy of the tree with the four patches of revision 1 applied (``signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-part-coverage``, from the copy's root).
 
 Known survivors
 ~~~~~~~~~~~~~~~
@@ -535,7 +535,7 @@ Mutant 6 moves each counter of row 1 to a fixed counter of the same word, whatev
 
 .. code-block:: sh
 
-   python3 tb/lane_swap_proof.py build/mutants-part-3/mutants --mutant 6 --row 1 --out build/lane-proof-6
+   python3 tb/lane_swap_proof.py build/mutants-part-4/mutants --mutant 6 --row 1 --out build/lane-proof-6
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +545,7 @@ Mutant 6 moves each counter of row 1 to a fixed counter of the same word, whatev
      - Outcome
    * - 6
      - 1
-     - ``Property proved.  Time =    95.59 sec``, ``PROOF PASS``
+     - ``Property proved.  Time =   122.01 sec``, ``PROOF PASS``
    * - 6
      - none
      - ``PROOF FAIL``: the row 1 write mask differs at step 8
