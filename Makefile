@@ -9,7 +9,7 @@ RTL_TOP := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/fakeram_256x64.sv
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all lint bench model ci ci-signoff ci-early signoff signoff-build signoff-base signoff-checks check-vt-final
+.PHONY: all lint bench model proof-lane-swap ci ci-signoff ci-early signoff signoff-build signoff-base signoff-checks check-vt-final
 
 all: wolffish_pre-place
 
@@ -35,6 +35,16 @@ bench:
 # Murphi models of the pipeline and the report FIFO (outside CI)
 model:
 	$(MAKE) -C models model
+
+# Lane swap proof of the partition's mutant 6, on the mutants that CI's
+# sign-off run wrote, with mutant 6 unswapped and mutant 30 as bad inputs
+# (outside CI)
+PROOF_MUTANTS ?= build/ci/pre_sketch/mutants
+proof-lane-swap:
+	python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 6 --row 1 --out build/proof/lane-6
+	! python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 6 --row none --out build/proof/lane-6-unswapped
+	! python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 30 --row 1 --out build/proof/lane-30
+	@echo "proof-lane-swap: pass, mutant 6 equals the lane swap and both bad inputs were refused"
 
 # Continuous integration
 ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad \
