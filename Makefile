@@ -41,10 +41,17 @@ model:
 # (outside CI)
 PROOF_MUTANTS ?= build/ci/pre_sketch/mutants
 proof-lane-swap:
+	mkdir -p build/proof
 	python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 6 --row 1 --out build/proof/lane-6
-	! python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 6 --row none --out build/proof/lane-6-unswapped
-	! python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant 30 --row 1 --out build/proof/lane-30
-	@echo "proof-lane-swap: pass, mutant 6 equals the lane swap and both bad inputs were refused"
+	for case in "6 none" "30 1"; do \
+	  set -- $$case; \
+	  log=build/proof/lane-$$1-$$2.log; \
+	  python3 tb/lane_swap_proof.py $(PROOF_MUTANTS) --mutant $$1 --row $$2 --out build/proof/lane-$$1-$$2 > $$log 2>&1; \
+	  grep "^lane_swap_proof: \|PROOF" $$log; \
+	  grep -q "DONE (FAIL" $$log && grep -q "^PROOF FAIL" $$log || \
+	    { echo "proof-lane-swap: FAIL, mutant $$1 with row $$2 swapped was not refused by a counterexample"; exit 1; }; \
+	done
+	@echo "proof-lane-swap: pass, mutant 6 equals the lane swap and both bad inputs gave a counterexample"
 
 # Continuous integration
 ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad \
