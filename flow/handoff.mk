@@ -146,6 +146,8 @@ handoff: handoff-base handoff-$(ECO_REVISION)
 	status=0; \
 	$(MAKE) --no-print-directory handoff-readback-base || status=1; \
 	$(MAKE) --no-print-directory handoff-readback-$(ECO_REVISION) || status=1; \
+	$(MAKE) --no-print-directory test-handoff-bad || status=1; \
+	$(MAKE) --no-print-directory test-handoff-sdc-bad || status=1; \
 	exit $$status
 
 # The constraint check must refuse a hand-off SDC without its derates
