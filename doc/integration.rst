@@ -38,48 +38,42 @@ The ASAP7 kit has a single extraction rule set with one RC model, so each level 
 Constraints
 ~~~~~~~~~~~
 
-The constraints under ``constraints/`` count each port budget from the mean clock arrival at the port registers, through a helper of the sign-off command that is not handed over. The hand-off SDC is therefore written by ``write_sdc`` in a session that holds the final database, its SPEF and the SS, TT and FF libraries. The source constraints are read there as sign-off reads them, with the clock tree marked as built and, in the functional mode, ``scan_mode`` and ``scan_en`` held at 0. Every port budget then names its reference register with ``-reference_pin``, and no file reads another one. Times are in ps, the unit of the kit's Liberty files.
+The constraints under ``constraints/`` count each port budget from the mean clock arrival at the port registers, through a helper of the sign-off command that is not handed over. The hand-off SDC of each mode is therefore written by ``write_sdc`` in a session that holds the final database, its SPEF and the SS libraries. The source constraints are read there as sign-off reads them, with the clock tree marked as built and, in the functional mode, ``scan_mode`` and ``scan_en`` held at 0. Every port budget then names its reference register with ``-reference_pin``, and no file reads another one. Times are in ps, the unit of the kit's Liberty files.
 
-The helper picks the register whose arrival is nearest the mean at every loaded corner. Because all three corners are loaded, one register serves SS, TT and FF alike. Sign-off times one corner per session and can pick a different register at each corner. The table gives the chosen register's largest distance from the mean arrival at any of the three corners.
+The helper picks the register whose arrival is nearest the mean, and sign-off picks it again at each corner. The hand-off SDC carries the register that sign-off picks at SS, where the port budgets set the setup figures, and you should use it at TT and FF as well. At those corners it gives the same worst hold as sign-off and a setup figure a few ps away, which is far from binding (see the table below).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and mode
+   * - Level
      - Clock
-     - Largest distance from the mean, base (ps)
-     - Largest distance from the mean, revision 1 (ps)
-   * - ``pre_sketch`` functional
+     - Reference register, base
+     - Reference register, revision 1
+   * - ``pre_sketch``
      - ``clk_core``
-     - 0.3
-     - 0.4
-   * - ``pre_sketch`` shift
+     - ``gen_row[2].u_row/history_index[2][4]``
+     - ``gen_row[1].u_row/p5_counters[80]``
+   * - ``wolffish_pre``
      - ``clk_core``
-     - 0.0
-     - 0.1
-   * - ``wolffish_pre`` functional
-     - ``clk_core``
-     - 1.8
-     - 1.9
-   * - ``wolffish_pre`` shift
-     - ``clk_core``
-     - 0.9
-     - 0.7
-   * - ``wolffish_pre``, both modes
+     - ``u_tenant.stage_payload[157]``
+     - ``u_tenant.gen_write_stage[6].data_in[0]``
+   * - ``wolffish_pre``
      - ``clk_rpt``
-     - 0.1
-     - 0.1
+     - ``u_fifo.u_write.u_acknowledge_sync.q``
+     - ``u_fifo.u_write.write_pointer[5]``
 
-Each file is read back on the same database before it is handed over. Its derates (5% on cells and nets, 10% on the memories) and the setup and hold slack of every endpoint at every corner must equal those of the source constraints.
+Each file is read back on the same database before it is handed over. Its derates (5% on cells and nets, 10% on the memories) and the setup and hold slack of every endpoint at SS must equal those of the source constraints.
+
+The kit's clock gate cells (``ICGx*``) carry the condition ``when : "(ENA) + (!ENA * SE)"`` on their falling arcs, and with ``scan_mode`` held at 1 OpenSTA then clocks no register behind them, which leaves about 4,000 endpoints of the partition unconstrained in the shift mode. Sign-off, the flow's final report and the hand-off sessions read copies of the SEQ libraries with that line removed. Remove it from your copies of the nine SEQ libraries before you time the shift mode.
 
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` ends with ``make handoff-readback-base`` and ``make handoff-readback-rev1``. Each level, mode and corner is read in a fresh OpenROAD session with nothing but the revision's folder and the kit's cell views: the ASAP7 standard cells of the three thresholds and the memories' LEF and Liberty under ``$FLOW_HOME/platforms/asap7``. The top reads the partition's LEF and Liberty view from ``REVISION/pre_sketch/``. A session fails when a file is missing, when an instance has no Liberty cell, when the level's LEF or Liberty view has other ports than its netlist, when a net with a driver has no parasitics, when a name in the SDC matches nothing, or when ``check_setup -verbose`` reports anything (an unconstrained endpoint, an unclocked register, a loop). Recovery, removal and clock gating checks are enabled, as in sign-off.
+``make handoff`` ends with ``make handoff-readback-base`` and ``make handoff-readback-rev1``, and with the two bad-input tests of the hand-off. Each level, mode and corner is read in a fresh OpenROAD session with nothing but the revision's folder and the kit's cell views: the ASAP7 standard cells of the three thresholds, with the clock gates' condition removed as above, and the memories' LEF and Liberty under ``$FLOW_HOME/platforms/asap7``. The top reads the partition's LEF and Liberty view from ``REVISION/pre_sketch/``. A session fails when a file is missing, when an instance has no Liberty cell, when the level's LEF or Liberty view has other ports than its netlist, when a net with a driver has no parasitics, when a name in the SDC matches nothing, or when ``check_setup -verbose`` reports anything (an unconstrained endpoint, an unclocked register, a loop). Recovery, removal and clock gating checks are enabled, as in sign-off.
 
 The read-back uses the kit's libraries of one release (AO and OA 211120, INVBUF 220122, SEQ 220123, SIMPLE 211120), as sign-off does. The kit also holds a later FF library of the RVT simple cells (250407), whose XOR, XNOR and half-adder cells have arcs that the SS library lacks. OpenSTA matches the arcs of every corner with those of the first corner read, so each corner is read in a session of its own.
 
-The functional mode reads back clean at every level and corner. The worst slacks below are the read-back's, in ps, with sign-off's in parentheses where they differ.
+Both modes read back clean at every level, corner and revision. The worst slacks of the functional mode are below, in ps, with sign-off's in parentheses where they differ by more than 0.1 ps. The shift mode gives sign-off's figures at SS as well (partition +8444.6 and +24.9 ps, top +363.4 and +22.8 ps in the base).
 
 .. list-table::
    :header-rows: 1
@@ -90,24 +84,22 @@ The functional mode reads back clean at every level and corner. The worst slacks
      - FF setup / hold
    * - ``pre_sketch``, base
      - +18.1 / +24.9
-     - +174.9 (+174.6) / +14.6
-     - +212.4 (+214.2) / +7.1
+     - +173.7 (+174.6) / +14.6
+     - +209.2 (+214.2) / +7.1
    * - ``wolffish_pre``, base
-     - +30.2 (+27.7) / +22.8
-     - +142.3 (+143.4) / +17.7
-     - +197.5 (+197.4) / +8.9
+     - +27.7 / +22.8
+     - +145.1 (+143.4) / +17.7
+     - +200.6 (+197.4) / +8.9
    * - ``pre_sketch``, revision 1
      - +17.8 / +25.2
-     - +175.6 (+177.6) / +14.4
-     - +213.0 (+213.8) / +7.1
+     - +178.5 (+177.6) / +14.4
+     - +217.7 (+213.8) / +7.1
    * - ``wolffish_pre``, revision 1
-     - +28.4 (+24.5) / +22.7
-     - +144.5 (+144.4) / +18.0
-     - +200.0 (+198.2) / +8.8
+     - +24.5 / +22.7
+     - +138.3 (+144.4) / +18.0
+     - +188.8 (+198.2) / +8.8
 
-The hand-off SDC uses one reference register for all corners where sign-off picks one at each corner, and sign-off reads the SEQ libraries without the clock gates' condition described below. The differences in setup have not been divided between these two causes. Note that at the top's SS corner the hand-off SDC reads 2.5 ps (base) and 3.9 ps (revision 1) better than sign-off. Use sign-off's figures as the engine's.
-
-The shift mode is refused at every corner with the kit's SEQ libraries as delivered: ``check_setup`` reports 4,160 unconstrained endpoints in the partition and 1,201 in the top, the scan inputs and data inputs of registers behind clock gates and the top's ``scan_out[64]`` to ``scan_out[70]``. The kit's clock gate cells (``ICGx*``) carry the condition ``when : "(ENA) + (!ENA * SE)"`` on their timing arcs, and with ``scan_mode`` held at 1 the timer then clocks no register behind them. Sign-off reads copies of the SEQ libraries with that condition removed. Remove it from your copies of all nine SEQ libraries before you time the shift mode. With it removed, the base reads back clean at SS (partition setup +8451.7 ps and hold +24.9 ps, top +364.8 ps and +22.8 ps).
+The figures come from ``make handoff`` on a copy of the release 1.0 build, as the run record *Hand-off read-back* describes. Use sign-off's figures as the engine's.
 
 Outline and pins
 ----------------

@@ -31,8 +31,8 @@ The last line is revision 1's partition. Each level now hands over one ``LEVEL.s
 
 Run at SS, the partition's measurement gives the line of its final report exactly (``clock: slow registers 4239, insertion min 213.0 mean 233.4 max 255.9 ps, skew 42.8 ps``). The SS and FF lines of the same run repeat the release figures (469.4 to 532.5 ps, skew 63.1 ps, and 284.0 to 343.5 ps, skew 59.5 ps).
 
-Results
--------
+First read-back
+---------------
 
 The read-back runs one OpenROAD session per level, mode and corner with the revision's folder and the kit's views alone. Worst slacks in ps, with sign-off's figure of the release run beside each:
 
@@ -79,7 +79,72 @@ Every shift-mode session was refused at ``check_setup``:
    readback: FAIL pre_sketch shift ss check_setup: Warning: There are 4160 unconstrained endpoints.   gen_row[0].u_row/history_value[1][12]$_DFF_P_/SI ...
    readback: FAIL wolffish_pre shift ss check_setup: Warning: There are 1201 unconstrained endpoints.   scan_out[64]   scan_out[65] ...
 
-The kit's clock gate cells carry ``when : "(ENA) + (!ENA * SE)"`` on their arcs, and sign-off reads copies of the SEQ libraries without it. With the condition removed from the SS SEQ libraries in a scratch copy of the kit outside the repository, both base levels read back clean at SS: partition setup +8451.7 ps, hold +24.9 ps, and top +364.8 ps, +22.8 ps (sign-off +8444.6 and +363.4 ps). The integration notes tell the user to do the same. ``make handoff`` therefore fails, and the shift mode stays a listed miss of the read-back.
+The kit's clock gate cells carry ``when : "(ENA) + (!ENA * SE)"`` on their arcs, and sign-off reads copies of the SEQ libraries without it. With the condition removed from the SS SEQ libraries in a scratch copy of the kit outside the repository, both base levels read back clean at SS: partition setup +8451.7 ps, hold +24.9 ps, and top +364.8 ps, +22.8 ps (sign-off +8444.6 and +363.4 ps). ``make handoff`` therefore failed in this first read-back.
+
+Second read-back
+----------------
+
+Two changes followed. Every session that times the shift mode, the SDC sessions and the read-back included, now reads the SEQ libraries through ``flow/common/gate_liberty.tcl``, which writes a run-time copy without the clock gates' condition, as sign-off and the flow's final report do. And the hand-off SDC is written with the SS libraries alone, so that its reference registers are the ones that sign-off picks at SS. Each written file names sign-off's register, for example::
+
+   handoff_sdc: func clk_core reference u_tenant.stage_payload[157]$_DFF_P_/CLK, from the mean arrival (ps): slow +0.1
+   handoff_sdc: func wolffish_pre_func.sdc times 9092 endpoint entries as the source, largest difference 0.000 ps
+
+``make handoff`` then ran as one command on a copy of the release build, the top's views written again, and passed::
+
+   readback: wolffish_pre shift ss worst setup +363.4 ps, worst hold +22.8 ps, 6476 endpoints
+   handoff-readback-base: pass, every level, mode and corner read back
+   handoff-readback-rev1: pass, every level, mode and corner read back
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, level, mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+     - Sign-off SS, TT, FF setup
+   * - base ``pre_sketch`` func
+     - +18.1 / +24.9
+     - +173.7 / +14.6
+     - +209.2 / +7.1
+     - +18.1, +174.6, +214.2
+   * - base ``pre_sketch`` shift
+     - +8444.6 / +24.9
+     - +8627.8 / +14.6
+     - +8728.2 / +7.1
+     - +8444.6, +8628.8, +8733.2
+   * - base ``wolffish_pre`` func
+     - +27.7 / +22.8
+     - +145.1 / +17.7
+     - +200.6 / +8.9
+     - +27.7, +143.4, +197.4
+   * - base ``wolffish_pre`` shift
+     - +363.4 / +22.8
+     - +525.7 / +17.7
+     - +616.5 / +8.9
+     - +363.4, +527.4, +619.7
+   * - rev1 ``pre_sketch`` func
+     - +17.8 / +25.2
+     - +178.5 / +14.4
+     - +217.7 / +7.1
+     - +17.8, +177.6, +213.8
+   * - rev1 ``pre_sketch`` shift
+     - +8441.3 / +25.2
+     - +8632.1 / +14.4
+     - +8736.4 / +7.1
+     - +8441.3, +8631.2, +8732.5
+   * - rev1 ``wolffish_pre`` func
+     - +24.5 / +22.7
+     - +138.3 / +18.0
+     - +188.8 / +8.8
+     - +24.5, +144.4, +198.2
+   * - rev1 ``wolffish_pre`` shift
+     - +359.7 / +22.7
+     - +532.2 / +18.0
+     - +628.1 / +8.8
+     - +359.7, +526.1, +618.7
+
+At SS every figure equals sign-off's, and hold equals it at every corner. Setup at TT and FF differs by up to 9.4 ps, because there the SDC keeps the register of SS where sign-off picks the one nearest that corner's mean. Both bad-input tests ran at the end of the same command and passed.
 
 Bad inputs
 ----------
@@ -101,6 +166,6 @@ Bad inputs
 What was not run
 ----------------
 
-- ``make handoff`` was run as its parts (``handoff-base`` and ``handoff-rev1`` with the top's views of the release build kept, then ``handoff-readback-base`` and ``handoff-readback-rev1``), not as one command, and the top's views were not written again.
+- In the first read-back ``make handoff`` was run as its parts, with the top's views of the release build kept. The second ran it as one command.
 - The TT section of the clock report was not fed a bad partition log, and the TT figure of revision 1 was not run.
 - The reference registers are chosen with the flow's libraries, whose FF library of RVT simple cells differs from sign-off's. Clock-tree cells are not among the cells that differ.
