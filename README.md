@@ -52,11 +52,12 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command. It installs missing packages and runs `make ci`. |
-| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation, and the reference model's check of revision 1, each check with its bad input. About 16 minutes. |
+| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels, the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation, and the reference model's check of revision 1, each check with its bad input. About 18 minutes on the 15-core machine. |
 | `make signoff` | Both levels from a clean checkout to GDS, revision 1 on their routed databases (`make eco`), the full `signoff run` of each level of both revisions, and the project's own checks of both (`signoff-checks`, `eco-checks`). The steps run as their inputs become ready, three at a time, each into its log in `build/signoff_steps/`, and the target fails at the end unless every step passed. It runs outside CI and took 3 hours 58 minutes on the 15-core machine (`runs/signoff_release_run.rst`). |
-| `make handoff` | The hand-off views of both levels of the base and of revision 1 from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode and the database, in `build/handoff/base/` and `build/handoff/rev1/` (`doc/integration.rst`). `make handoff-base` and `make handoff-rev1` write one revision. |
+| `make handoff` | The hand-off views of both levels of the base and of revision 1 from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF, SDC per mode written from the final database, and the database, in `build/handoff/base/` and `build/handoff/rev1/` (`doc/integration.rst`). It ends by reading every folder back in fresh sessions with the kit's views alone, per level, mode and corner, and with the bad-input tests of the hand-off. `make handoff-base` and `make handoff-rev1` write one revision. |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
+| `make proof-lane-swap` | The proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped, on the mutants of CI's sign-off run, with its two bad inputs (`doc/verification.rst`) |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 35 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
@@ -78,7 +79,6 @@ Revision 1: the two functional changes are specified, reviewed (eight findings, 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- The flow's final report reads the top's setup about 10 ps better than sign-off (+36.0 against +27.7 ps), because the flow keeps the port budgets' reference register that it chose after the tree, and sign-off chooses it again on the extracted wires (`runs/signoff_release_run.rst`). The top's repair margin of 35 ps covers the gap. The flow does not yet read the constraints again after routing.
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 - The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`_0277_` in the partition, `net4290` at the top). The stage takes up that net's wires and routes again, which costs one full router pass.
