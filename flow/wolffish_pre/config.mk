@@ -121,11 +121,10 @@ export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 10
 
 # Targets of the repair on the extracted wires after routing
-# Routing took the scan ends from +11 ps at global route back to +0.7 ps.
-# Setup aims 35 ps high because the partition's view times its chain inputs
-# about 17 ps earlier than the flat path through its hold buffers. At 10 ps
-# flat setup missed by 16.4 ps at two chain inputs of u_sketch_l3.
-export ECO_SETUP_SLACK_MARGIN = 35
+# Setup aims 5 ps over sign-off's +10 ps, for the port budgets' reference
+# register, which a session of both corners picks up to 2.5 ps away from
+# sign-off's, and for the changed nets routed afterwards.
+export ECO_SETUP_SLACK_MARGIN = 15
 export ECO_HOLD_SLACK_MARGIN = 5
 
 # Global routing

@@ -59,7 +59,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make model` | Murphi models of the partition pipeline and of the report FIFO |
 | `make proof-lane-swap` | The proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped, on the mutants of CI's sign-off run, with its two bad inputs (`doc/verification.rst`) |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
-| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 35 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
+| `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 15 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
 | `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
 | `make eco-checks` | The own checks of revision 1 (`ECO_REVISION`, default `rev1`): four-state simulation of the patched RTL, the ECO check of grid, clock leaves and chains with scan shift, flat timing at SS and FF, the IR sum of both revised levels from their sign-off folders, the SLVT share and the clock across the hierarchy, with the bad inputs of the ECO check, the IR feeds and the clock report |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
