@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/top.mk
 include tests/checks.mk
 include flow/checks_flat.mk
+include flow/checks_views.mk
 include flow/eco.mk
 include flow/eco_checks.mk
 include flow/handoff.mk
@@ -141,7 +142,7 @@ signoff-base-top:
 	signoff run signoff/wolffish_pre.toml -j 4 --out build/signoff/wolffish_pre
 
 signoff-checks: check-four-state check-scan-shift-pre_sketch check-scan-shift-wolffish_pre \
-  check-flat-timing check-ir-sum check-vt-final wolffish_pre-check wolffish_pre-clock
+  check-flat-timing check-views check-ir-sum check-vt-final wolffish_pre-check wolffish_pre-clock
 
 # Count threshold flavours on both final databases
 check-vt-final:

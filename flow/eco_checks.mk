@@ -3,7 +3,7 @@
 ECO_PRE_SIGNOFF = $(ECO_ROOT)/build/signoff/pre_sketch_$(ECO_REVISION)
 ECO_TOP_SIGNOFF = $(ECO_ROOT)/build/signoff/wolffish_pre_$(ECO_REVISION)
 
-.PHONY: eco-checks eco-check-four-state eco-check-flat-timing eco-check-vt-final eco-check-ir-sum \
+.PHONY: eco-checks eco-check-four-state eco-check-flat-timing eco-check-views eco-check-vt-final eco-check-ir-sum \
   wolffish_pre-eco-clock test-eco-ir-sources-bad test-eco-clock-bad
 
 # Four-state simulation of the patched tree
@@ -17,6 +17,16 @@ eco-check-flat-timing:
 	  FLAT_PART_RESULTS=$(ECO_PRE_RESULTS) FLAT_TOP_RESULTS=$(ECO_TOP_RESULTS) \
 	  FLAT_PART_SIGNOFF=$(ECO_PRE_SIGNOFF) FLAT_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
 	  FLAT_SDC=$(ECO_TREE)/constraints/wolffish_pre.func.sdc
+
+# Revised views against flat timing of the revised levels, SS and FF
+eco-check-views:
+	$(MAKE) --no-print-directory check-views VIEWS_BUILD=$(ECO_DIR)/views_check \
+	  FLAT_BUILD=$(ECO_DIR)/flat FLAT_PART_RESULTS=$(ECO_PRE_RESULTS) FLAT_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  FLAT_PART_SIGNOFF=$(ECO_PRE_SIGNOFF) FLAT_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF) \
+	  FLAT_SDC=$(ECO_TREE)/constraints/wolffish_pre.func.sdc \
+	  VIEWS_PART_LIB_SS=$(ECO_PRE_VIEWS)/pre_sketch_slow.lib VIEWS_PART_LIB_FF=$(ECO_PRE_VIEWS)/pre_sketch_fast.lib \
+	  VIEWS_TOP_LIB_SS=$(ECO_TOP_VIEWS)/wolffish_pre_slow.lib VIEWS_TOP_LIB_FF=$(ECO_TOP_VIEWS)/wolffish_pre_fast.lib \
+	  VIEWS_TOP_WRITE=wolffish_pre-eco-handoff-views
 
 # Count threshold flavours on both revised databases
 eco-check-vt-final:
@@ -84,6 +94,7 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-check-four-state || status=1; \
 	$(MAKE) --no-print-directory -k pre_sketch-eco-check wolffish_pre-eco-check test-eco-check || status=1; \
 	$(MAKE) --no-print-directory eco-check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-check-ir-sum || status=1; \
 	$(MAKE) --no-print-directory eco-check-vt-final || status=1; \
 	$(MAKE) --no-print-directory wolffish_pre-eco-clock || status=1; \

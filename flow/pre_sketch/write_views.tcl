@@ -19,16 +19,6 @@ if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PRE_SDC_FILE)
-
-# Take the cells' derate out of the model
-# The top derates the model's arcs by 5% again. The row macros keep the part
-# of their derate that goes beyond the cells'.
-foreach type {cell_delay net_delay} {
-  set_timing_derate -early 1.0 -$type
-  set_timing_derate -late 1.0 -$type
-}
-set_timing_derate -early 0.95 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.05 -cell_delay [get_lib_cells */fakeregfile_128x64]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Annotate parasitics
@@ -39,10 +29,14 @@ if {[string match 6_* $stage]} {
 }
 
 # Write the model of this corner
+# The SDC's derates stay in the session for the checks. The grids span the
+# slews that the top delivers at the partition's pins in the release build,
+# up to 160 ps on a data pin and 33 ps on clk_core at SS.
 set_clock_latency -source 0 [all_clocks]
+source $::env(PRE_COMMON_DIR)/view_tables.tcl
 file mkdir $::env(PRE_VIEW_DIR)
-write_timing_model -scene $corner $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib
-puts "write_views: wrote $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib"
+view_write $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib $corner \
+  {0 15 30 60 100 160 240 320} {0 20 40}
 
 # Write the abstract once
 if {[info exists ::env(PRE_VIEW_LEF)] && $::env(PRE_VIEW_LEF)} {

@@ -14,26 +14,18 @@ puts "write_views: 6_final.odb, corner $corner"
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(PRE_SDC_FILE)
-
-# Take the cells' derate out of the model
-# The chip derates the model's arcs again. The FIFO and table macros keep the
-# part of their derate that goes beyond the cells'.
-foreach type {cell_delay net_delay} {
-  set_timing_derate -early 1.0 -$type
-  set_timing_derate -late 1.0 -$type
-}
-set_timing_derate -early 0.95 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
-set_timing_derate -late 1.05 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Annotate parasitics
 read_spef $results/6_final.spef
 
 # Write the model of this corner
+# The SDC's derates stay in the session for the checks.
 set_clock_latency -source 0 [all_clocks]
+source $::env(PRE_COMMON_DIR)/view_tables.tcl
 file mkdir $::env(PRE_VIEW_DIR)
-write_timing_model -scene $corner $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib
-puts "write_views: wrote $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib"
+view_write $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib $corner \
+  {0 15 30 60 100 160 240 320} {0 20 40}
 
 # Write the abstract once
 if {$::env(PRE_VIEW_LEF)} {
