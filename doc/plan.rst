@@ -114,6 +114,31 @@ The requirements fix the top's port budgets: 400 ps for descriptors, 625 ps for 
 
 Every partition port is registered on the partition side, so each boundary path is one register-to-register hop that the top owns. The partition's constraints give 650 ps of each period to the outside of every port, which leaves 320 ps inside the partition after the 30 ps of uncertainty for a register's clock-to-output or an input's setup.
 
+Hand-off view accuracy
+----------------------
+
+The top is built and signed off on the partition's Liberty view, so wherever the flat layout is not timed the view must not show slack that the layout does not have. Every view is written with its checks timed again under the SDC's 5% derate, as tables over the data slew at the pin (0 to 320 ps) and the clock slew at ``clk_core`` (0 to 40 ps), and with its clock-to-output arcs as tables over the clock slew and the load. ``make check-views`` compares, for every pin with an arc at each of the four instances, the slack at the pin in the top timed with the view against the worst slack through the same pin in the flat top, setup at SS and hold at FF. Both sessions read the same netlists, parasitics and SDC, and count the port budgets from the same reference registers.
+
+A view that is exact up to the approximations of its tables would differ from the flat design by the following amounts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Bound
+   * - Linear interpolation between slew points, whose margins bend by at most about 0.5 ps between neighbours
+     - 0.5 ps
+   * - The pin as a lumped capacitance for the top's driver, which the flat design sees through the partition's wire
+     - 1 ps
+   * - Early and late slews of one edge, which a table reads as one
+     - 0.3 ps
+   * - Rounding of both figures to 0.1 ps
+     - 0.1 ps
+
+Added up, that is about 2 ps, so a view may be optimistic by at most 2.0 ps at any pin. Pessimism costs only margin. It is held to 5.0 ps, so that a view whose slews or derates are wrong in the other direction is refused as well.
+
+The top's own view (``wolffish_pre_ss.lib`` and ``wolffish_pre_ff.lib`` of the hand-off) is held to the same bounds against the flat engine. There each check's margin and each clock-to-output delay of the view, taken at the slews that the SDC's driving cell gives and at the SDC's load of 4 fF, is compared with the same figure timed through the flat engine.
+
 Size and number of rows
 -----------------------
 

@@ -68,10 +68,12 @@ test-check-views-bad:
 	  VIEWS_BUILD=$(VIEWS_BAD) VIEWS_PART_LIB_SS=$(VIEWS_BAD)/pre_sketch_slow.lib > $(VIEWS_BAD)/check.log 2>&1; \
 	  echo "check-views exit $$?" >> $(VIEWS_BAD)/check.log
 	grep "^views: .*FAIL\|^views: u_sketch\|check-views exit" $(VIEWS_BAD)/check.log
-	if grep -q "^views: FAIL, [0-9]* figures where the view is optimistic by more than $(VIEWS_OPTIMISM_PS) ps, worst u_sketch_l[0-3]/scan_in" $(VIEWS_BAD)/check.log && \
+	awk '$$1 == "u_sketch_l3/scan_in[2]" { print "test-check-views-bad: u_sketch_l3/scan_in[2] differs by " $$4 " ps" }' $(VIEWS_BAD)/pre_sketch/pins_SS.txt
+	if grep -q "^views: FAIL, [0-9]* figures where the view is optimistic by more than $(VIEWS_OPTIMISM_PS) ps" $(VIEWS_BAD)/check.log && \
+	   awk '$$1 == "u_sketch_l3/scan_in[2]" && $$4 > $(VIEWS_OPTIMISM_PS) { found = 1 } END { exit !found }' $(VIEWS_BAD)/pre_sketch/pins_SS.txt && \
 	   ! grep -q "^views: FAIL, .*\(missing\|not read\|no figure\|only in\)" $(VIEWS_BAD)/check.log && \
 	   ! grep -q "check-views exit 0" $(VIEWS_BAD)/check.log; then \
-	  echo "test-check-views-bad: pass, the view with an ideal edge and no derate on its checks was refused"; \
+	  echo "test-check-views-bad: pass, the view with an ideal edge and no derate on its checks was refused for its optimism"; \
 	else \
 	  echo "test-check-views-bad: FAIL, the bad view was not refused for its own reason"; exit 1; \
 	fi

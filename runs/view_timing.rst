@@ -1,0 +1,105 @@
+Partition view against flat timing
+==================================
+
+The partition's slow view of the release build times the chain inputs of ``u_sketch_l3`` about 17 ps earlier than the flat layout does. This record gives the cause, the change to how both levels' views are written, and ``make check-views``, which now holds every view to flat timing. All runs below were made on a copy of the release build's base (the partition's ``6_final.odb`` and SPEF, sign-off's netlists and SPEF of both levels), with ``constraints/wolffish_pre.func.sdc``.
+
+Cause
+-----
+
+At ``u_sketch_l3/scan_in[2]`` the top timed with the release view and the flat top give, with the port budgets counted from the same register in both::
+
+   view   1261.9 v partition_input_3654857/Y, 1262.5 v u_sketch_l3/scan_in[2], clock pin 1249.8
+          -30.0 clock uncertainty, 76.8 library setup time, 1296.6 data required time     slack +33.5
+   flat   1263.8 v partition_input_3654857/Y, 34.6 hold5612, 39.0 hold3924, 34.8 input159
+          1377.5 v .../p5_index[3]$_DFF_P_/SI, 1436.0 ^ .../CLK, -14.6 library setup time  slack +15.4
+
+The top's side of the path is the same in both to within 2 ps, and the pin's capacitance in the view (2.54 fF) changes the driver's delay by 0.1 ps. The difference lies in the view's setup arc, a scalar of -76.77 ps for a falling edge. The same margin, timed in the partition alone from the pin to the flop as ``write_timing_model`` takes it, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition session
+     - Setup margin at ``scan_in[2]``
+   * - Derates off, ideal edge (as the view)
+     - -75.3 ps
+   * - SDC's 5% derate, ideal edge
+     - -60.8 ps
+   * - SDC's 5% derate, 18 ps at the pin and 15 ps at ``clk_core`` (what the top delivers)
+     - -58.0 ps
+   * - Flat top
+     - -58.2 ps
+
+Two things make the view optimistic. ``write_timing_model`` moves the derates aside before it times, and the top's SDC derates only the model's delay arcs, never its checks. The checks therefore carry no on-chip variation of the partition's own data path and clock tree, which is 14.5 ps here, because the path crosses the two hold buffers and most of the partition's tree (about 190 ps). The view was also written with no input transition, so it assumes an ideal edge at every pin, while the top delivers up to 160 ps at ``op_key[8]`` of ``u_sketch_l1`` and 14 to 33 ps at ``clk_core``. That adds 2.8 ps at ``scan_in[2]`` and 52 ps at ``op_key[8]``. Setting derates to 1.0 in the view session, as the old script did, changed nothing, since the tool leaves them out anyway.
+
+Fix
+---
+
+Both ``write_views.tcl`` scripts now keep the SDC's derates and call ``view_write`` in ``flow/common/view_tables.tcl``. It writes the model with ``write_timing_model`` at clock slews of 0, 20 and 40 ps, then times every check again with the derates over data slews of 0, 15, 30, 60, 100, 160, 240 and 320 ps and the same clock slews, and writes them as tables over the constrained and related pin transitions. The clock-to-output arcs become tables over the clock slew and the load. At an ideal edge with the derates taken out, its own margins must equal the model's, and they do for all 476 checks of each corner::
+
+   view: 476 checks agree with write_timing_model at an ideal edge
+   view: wrote .../build/pre_sketch/views/pre_sketch_slow.lib
+
+The partition's boundary is not changed. Writing one corner takes about 7 minutes on 4 threads, against 22 s before.
+
+Check
+-----
+
+``make check-views`` times the top with the partition's view (view session) and the flat top (flat session, with the stitched SPEF of the flat timing) at SS for setup and at FF for hold, for the 151 pins with data arcs at each of the four instances. The flat session counts the port budgets from the registers that the view session chose as sign-off does, ``u_tenant.stage_payload[157]$_DFF_P_/CLK`` at SS and ``u_config.counters[20]$_SDFFE_PP0P_/CLK`` at FF for ``clk_core``. The difference is the view's slack less the flat slack, so a positive figure is optimism. The bounds are derived in the plan (section Hand-off view accuracy): at most 2.0 ps optimistic and 5.0 ps pessimistic.
+
+``make test-check-views-bad`` writes the slow view as ``write_timing_model`` gives it (``tests/cases/views_ideal_edge``) and expects the check to refuse it for optimism at a chain input.
+
+Results
+-------
+
+540 of the 604 pins have a path in each corner. The others are ``scan_en`` and ``scan_mode``, held at 0, and ``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base, difference (ps)
+     - Release view
+     - Rewritten view
+   * - SS setup, worst input
+     - +52.8 (``u_sketch_l1/op_key[8]``)
+     - +3.3 (``u_sketch_l1/op_valid``)
+   * - SS setup, ``u_sketch_l3/scan_in[2]``
+     - +18.1
+     - +1.1
+   * - SS setup, worst output
+     - +13.5 (``u_sketch_l1/scan_out[2]``)
+     - +5.2 (``u_sketch_l2/scan_out[1]``)
+   * - SS setup, pins over 2.0 ps (inputs, outputs)
+     - 412, 128
+     - 224, 22
+   * - FF hold, worst input
+     - +10.4 (``u_sketch_l0/op_index[5]``)
+     - +0.7 (``u_sketch_l3/op_key[47]``)
+   * - FF hold, worst output
+     - +7.3 (``u_sketch_l3/scan_out[7]``)
+     - +9.5 (``u_sketch_l0/scan_out[7]``)
+   * - FF hold, pins over 2.0 ps (inputs, outputs)
+     - 399, 119
+     - 0, 124
+   * - Most pessimistic, SS and FF
+     - -2.8, -3.5
+     - -0.5, -0.9
+
+The worst pins of the rewritten view::
+
+   views: u_sketch_l2/scan_out[1]          view  +147.5 flat  +142.2 difference   +5.2
+   views: u_sketch_l1/scan_out[2]          view  +271.1 flat  +266.2 difference   +4.9
+   views: u_sketch_l1/op_valid             view  +577.7 flat  +574.4 difference   +3.3
+   views: FAIL, 247 figures where the view is optimistic by more than 2.0 ps, worst u_sketch_l2/scan_out[1] by 5.2 ps
+   views: u_sketch_l0/scan_out[7]          view  +189.8 flat  +180.2 difference   +9.5
+   views: FAIL, 124 figures where the view is optimistic by more than 2.0 ps, worst u_sketch_l0/scan_out[7] by 9.5 ps
+
+What is still open
+------------------
+
+The check fails on the rewritten base view at both corners, and it stays in ``make signoff`` as a failing check. Three effects remain, none of them measured apart yet:
+
+- Outputs at SS are optimistic by up to 5.2 ps, and more so where the pin's capacitance is large (9.8 fF at ``scan_out[1]``, 0.1 fF at ``est_data[1]``, which is within 0.5 ps). ``write_timing_model`` keeps the delay of the partition's own wire from the driver to the pin at its value without the top's load. A trial that added the pin's capacitance to the load axis made the same pins 30 ps pessimistic, so OpenSTA already counts that capacitance, and the trial was dropped.
+- Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well.
+- About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
+
+Not run in this record: the views of revision 1, the rewritten views of the top, the typical corner, the top's own check (``check-views-top-SS`` and ``-FF``), and any sign-off or top flow on the rewritten views.
