@@ -353,7 +353,7 @@ proc engine_figures {port direction} {
         set margin [$path_end margin]
         set value [expr {1e12 * ($::side eq "max" ? $data - $latency + $margin : $latency - $data + $margin)}]
       } else {
-        set clock [get_name [get_property [get_property $path_end startpoint_clock] name]]
+        set clock [get_property $path_end startpoint_clock]
         set value [expr {1e12 * $data}]
       }
       set key [list $::check $clock $rf]
