@@ -46,7 +46,11 @@ Check
 
 ``make check-views`` times the top with the partition's view (view session) and the flat top (flat session, with the stitched SPEF of the flat timing) at SS for setup and at FF for hold, for the 151 pins with data arcs at each of the four instances. The flat session counts the port budgets from the registers that the view session chose as sign-off does, ``u_tenant.stage_payload[157]$_DFF_P_/CLK`` at SS and ``u_config.counters[20]$_SDFFE_PP0P_/CLK`` at FF for ``clk_core``. The difference is the view's slack less the flat slack, so a positive figure is optimism. The bounds are derived in the plan (section Hand-off view accuracy): at most 2.0 ps optimistic and 5.0 ps pessimistic.
 
-``make test-check-views-bad`` writes the slow view as ``write_timing_model`` gives it (``tests/cases/views_ideal_edge``) and expects the check to refuse it for optimism at a chain input.
+``make test-check-views-bad`` writes the slow view as ``write_timing_model`` gives it (``tests/cases/views_ideal_edge``) and expects the check to refuse it for optimism, with ``u_sketch_l3/scan_in[2]`` among the pins over the bound. It passed::
+
+   views: FAIL, 540 figures where the view is optimistic by more than 2.0 ps, worst u_sketch_l1/op_key[8] by 52.8 ps
+   test-check-views-bad: u_sketch_l3/scan_in[2] differs by +18.1 ps
+   test-check-views-bad: pass, the view with an ideal edge and no derate on its checks was refused for its optimism
 
 Results
 -------

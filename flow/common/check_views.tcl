@@ -294,7 +294,7 @@ proc table_value {entry data_slew clock_slew load} {
   set point [dict create constrained_pin_transition $data_slew related_pin_transition $clock_slew \
     input_net_transition $clock_slew total_output_net_capacitance $load]
   set axes {}
-  foreach variable $variables index [list $index_1 $index_2] {
+  foreach variable $variables index [lrange [list $index_1 $index_2] 0 [expr {[llength $variables] - 1}]] {
     if {![dict exists $point $variable]} {
       error "table variable $variable is not read"
     }
@@ -375,12 +375,18 @@ if {$session eq "engine"} {
   # engine does not have.
   set derate [dict get {max 1.05 min 0.95} $side]
   set load 4.0
+  set port_clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set port_clocks [get_full_name $source] [get_name $clock]
+    }
+  }
   dict for {pin direction} $arc_pins {
     set port [get_ports $pin]
     set figures [engine_figures $port $direction]
     set clock_slews {}
     foreach clock [all_clocks] {
-      dict set clock_slews [get_name $clock] [get_property [get_property $clock sources] slew_[dict get {max min min max} $side]]
+      dict set clock_slews [get_name $clock] [get_property [lindex [get_property $clock sources] 0] slew_[dict get {max min min max} $side]]
     }
     foreach arc [dict get $view_pins $pin arcs] {
       set type [dict get $arc type]
@@ -388,7 +394,11 @@ if {$session eq "engine"} {
       if {$type ni $data_types} {
         continue
       }
-      set clock [get_name [get_clocks -of_objects [get_ports $related]]]
+      if {![dict exists $port_clocks $related]} {
+        fail "$pin has an arc from $related, which is no clock of the SDC"
+        continue
+      }
+      set clock [dict get $port_clocks $related]
       dict for {table entry} [dict get $arc tables] {
         if {[regexp {^(setup|hold)_rising$} $type -> arc_check] && [regexp {^(rise|fall)_constraint$} $table -> rf]} {
           if {$arc_check ne $check} {
