@@ -97,6 +97,20 @@ The worst pins of the rewritten view::
    views: u_sketch_l0/scan_out[7]          view  +189.8 flat  +180.2 difference   +9.5
    views: FAIL, 124 figures where the view is optimistic by more than 2.0 ps, worst u_sketch_l0/scan_out[7] by 9.5 ps
 
+The top's view
+--------------
+
+``make check-views-top-SS`` ran once to the end, on the release build's slow view of the top (``build/wolffish_pre/views``), and failed::
+
+   views: SS setup, 504 figures compared (margin or delay, ps), list in .../wolffish_pre/pins_SS.txt
+   views: scan_in[16] rise                 view  -212.7 flat  -141.6 difference  +71.0
+   views: desc_data[3] fall                view  -235.9 flat  -200.8 difference  +35.1
+   views: rpt_data[55] rise                view   +93.7 flat   +76.9 difference  -16.8 (most pessimistic)
+   views: FAIL, 338 figures where the view is optimistic by more than 2.0 ps, worst scan_in[16] rise by 71.0 ps
+   views: FAIL, scan_out[9] rise has a setup arc from clk_core in the view and no setup path in the flat engine
+
+The input checks of the top's view lost the derate of the engine's own paths and clock tree in the same way, over longer paths. Every output failed as having no flat path, because the check took the launch clock of an output path by a name that did not match. That is corrected in the script, but the corrected check has not been run. The top's views were not written again with the fix.
+
 What is still open
 ------------------
 
@@ -106,4 +120,4 @@ The check fails on the rewritten base view at both corners, and it stays in ``ma
 - Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well.
 - About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
 
-Not run in this record: the views of revision 1, the rewritten views of the top, the typical corner, the top's own check (``check-views-top-SS`` and ``-FF``), and any sign-off or top flow on the rewritten views.
+Not run in this record: the views of revision 1 and ``eco-check-views``, the rewritten views of the top, the typical corner, the top's check at FF and on a rewritten view, the whole ``make check-views``, and any sign-off or top flow on the rewritten views.

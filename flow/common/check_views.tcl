@@ -324,7 +324,7 @@ proc interpolate {index values x} {
   for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
   lassign [lrange $index $i [expr {$i + 1}]] x0 x1
   lassign [lrange $values $i [expr {$i + 1}]] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
 }
 
 # Return the figures of a port in the flat engine
@@ -354,6 +354,9 @@ proc engine_figures {port direction} {
         set value [expr {1e12 * ($::side eq "max" ? $data - $latency + $margin : $latency - $data + $margin)}]
       } else {
         set clock [get_property $path_end startpoint_clock]
+        if {![catch {get_name $clock} clock_name]} {
+          set clock $clock_name
+        }
         set value [expr {1e12 * $data}]
       }
       set key [list $::check $clock $rf]
