@@ -265,4 +265,4 @@ Estimates and open items
 
 - Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
 - The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
-- Flat timing across the hierarchy meets setup and hold in both revisions, with +8.1 ps and +10.0 ps of setup at SS at the chain inputs of ``u_sketch_l3``. The partition's own hold repair put two hold buffers on those inputs, which its view times about 17 ps earlier than the flat path, so the top's last repair aims 35 ps high. If you time the engine by the views alone, keep that in mind at those inputs.
+- The partition's views are written with their checks under the 5% derate and indexed by data and clock slew, and ``make check-views`` holds each view to flat timing at every pin. Release 1.0's views were up to 52.8 ps optimistic at SS, because ``write_timing_model`` leaves the derates out of every check. The present views are within 3.3 ps at every input, but output pins are still up to 5.2 ps optimistic in setup at SS and 9.5 ps in hold at FF, above the check's bound of 2.0 ps (run record *Partition view against flat timing*). Time the output pins of the partitions flat if you rely on them near those margins.

@@ -139,6 +139,29 @@ Added up, that is about 2 ps, so a view may be optimistic by at most 2.0 ps at a
 
 The top's own view (``wolffish_pre_ss.lib`` and ``wolffish_pre_ff.lib`` of the hand-off) is held to the same bounds against the flat engine. There each check's margin and each clock-to-output delay of the view, taken at the slews that the SDC's driving cell gives and at the SDC's load of 4 fF, is compared with the same figure timed through the flat engine.
 
+Repair margins after routing
+----------------------------
+
+The last repair of each level runs on the extracted wires, with the source constraints read again on them, and aims each corner's worst slack at a margin. Sign-off must then see at least +10 ps of setup at SS and +5 ps of hold at FF at every level and revision, and flat timing across the hierarchy must meet both. The margin covers what the repair cannot see:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Partition
+     - Top
+   * - The repair's session loads SS and FF together, so the port budgets count from the register nearest the mean at both corners, where sign-off takes the one nearest the SS mean
+     - none seen
+     - 2.5 ps either way
+   * - The nets that the repair changes are routed after it, and their routed wires differ from its estimates
+     - 2 ps
+     - 2 ps
+   * - The top times each partition by its view, which may be optimistic by 2.0 ps at a pin (see Hand-off view accuracy)
+     - none
+     - flat timing only
+
+The partition has no port budget that binds, and its own repair read sign-off's setup within 0.1 ps, so it keeps 10 ps of setup and 7 ps of hold. The top aims 10 + 2.5 + 2 ps, rounded to 15 ps of setup, and 5 ps of hold, since its hold paths end at its own registers and sign-off has read them within 0.1 ps. Flat setup may then lie up to 2 ps under sign-off's, which leaves at least +8 ps. The views of this commit still miss the view check's bound at some output pins (``signoff/pending``), and the margin was therefore tried on the release base with them: sign-off's reading of the repaired top gave +13.8 ps of setup, flat setup +11.2 ps and flat hold at FF +7.1 ps (run record *Top repair margin*). Before the views were written with derated, slew-indexed checks and the constraints were read again after routing, the top aimed 35 ps high to cover a view that was 17 ps optimistic at the chain inputs of ``u_sketch_l3`` and a reference register that the flow kept from the tree.
+
 Size and number of rows
 -----------------------
 

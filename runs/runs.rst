@@ -254,3 +254,27 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0
      - not measured
+   * - final report read again on copies of the release databases of all four configurations (``constraints_after_routing.rst``)
+     - 6_final, final report only
+     - +18.1, +17.8, +27.7, +24.5 (equal to sign-off)
+     - 0
+     - +7.1, +7.1, +8.9, +8.8 (FF)
+     - not measured
+     - not run
+     - not measured
+   * - top repaired again on the release base with the rewritten partition views, 12 ps of setup (``top_repair_margin.rst``)
+     - 6_final, sign-off timing and flat timing
+     - +10.9 (sign-off), flat +8.1
+     - 0
+     - +8.9 (FF), flat +7.1
+     - not measured
+     - 0 (router)
+     - not measured
+   * - same, 15 ps of setup (``top_repair_margin.rst``)
+     - 6_final, final report and flat timing
+     - +13.8 (final report), flat +11.2
+     - 0
+     - +8.9 (FF), flat +7.1
+     - not measured
+     - 0 (router)
+     - not measured
