@@ -1,7 +1,7 @@
 wolffish-PRE verification
 =========================
 
-The engine is verified at its top level by one self-checking testbench, ``wolffish_pre_tb``, which drives the ports of ``wolffish_pre`` and checks every result word against a reference model. The four ``pre_sketch`` partitions are tested where they stand, through the top. Expected values come from the interface specification and the plan, never from the RTL. The memories are simulated by the project's own models in ``sim/``.
+The engine is verified at its top level by one self-checking testbench, ``wolffish_pre_tb``, which drives the ports of ``wolffish_pre`` and checks every result word against a reference model. The four ``pre_sketch`` partitions are tested where they stand, through the top, and a second bench, ``pre_sketch_tb``, drives one partition at its own ports with operation orders that the top never issues (see Partition bench). Expected values come from the interface specification and the plan, never from the RTL. The memories are simulated by the project's own models in ``sim/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +16,10 @@ The engine is verified at its top level by one self-checking testbench, ``wolffi
      - Drivers, slot prediction, result checks, key placement
    * - ``tb/pre_tb_runs.svh``
      - The runs, selected by ``+test``
+   * - ``tb/pre_sketch_tb.sv``
+     - Partition bench, run by sign-off as an extra bench of ``pre_sketch``
+   * - ``tb/lane_swap_proof.py``
+     - Proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped (``make proof-lane-swap``)
 
 Running the testbench
 ---------------------
