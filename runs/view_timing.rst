@@ -117,7 +117,7 @@ What is still open
 The check fails on the rewritten base view at both corners, and it stays in ``make signoff`` as a failing check. Three effects remain, none of them measured apart yet:
 
 - Outputs at SS are optimistic by up to 5.2 ps, and more so where the pin's capacitance is large (9.8 fF at ``scan_out[1]``, 0.1 fF at ``est_data[1]``, which is within 0.5 ps). ``write_timing_model`` keeps the delay of the partition's own wire from the driver to the pin at its value without the top's load. A trial that added the pin's capacitance to the load axis made the same pins 30 ps pessimistic, so OpenSTA already counts that capacitance, and the trial was dropped.
-- Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well.
+- Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view, and by 8.7 to 9.5 ps at every ``est_data`` and ``scan_out`` pin, about 5% of the arc. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well. Derates left in the session are not the cause: a fast view written after every derate was set to 1.0 and the timing updated gives the same arc at ``scan_out[7]`` (209.08 ps at 1.44 fF and an ideal clock edge) as one written without that step. At the top the arc is derated by 0.95 (210.4 ps at 8.6 fF and 17.9 ps of clock slew, from a table value of about 221 ps), while the flat layout reaches the pin about 10 ps earlier.
 - About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
 
-Not run in this record: the views of revision 1 and ``eco-check-views``, the rewritten views of the top, the typical corner, the top's check at FF and on a rewritten view, the whole ``make check-views``, and any sign-off or top flow on the rewritten views.
+Not run in this record: the views of revision 1 and ``eco-check-views``, the rewritten views of the top, the typical corner, the top's check at FF and on a rewritten view, and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
