@@ -99,9 +99,11 @@ ECO_PRE_VIEW = $(ECO_PRE_ORFS) CORNERS=$(1) PRE_VIEW_NAME=$(1) PRE_VIEW_LEF=$(2)
 
 pre_sketch-eco-views:
 	test -f $(ECO_PRE_RESULTS)/6_final.odb
-	$(call ECO_PRE_VIEW,slow,1)
-	$(call ECO_PRE_VIEW,fast,0)
-	$(call ECO_PRE_VIEW,typical,0)
+	status=0; \
+	$(call ECO_PRE_VIEW,slow,1) & slow=$$!; \
+	$(call ECO_PRE_VIEW,fast,0) & fast=$$!; \
+	$(call ECO_PRE_VIEW,typical,0) & typical=$$!; \
+	for pid in $$slow $$fast $$typical; do wait $$pid || status=1; done; exit $$status
 	test -s $(ECO_PRE_RESULTS)/pre_sketch.lef
 	for corner in slow fast typical; do test -s $(ECO_PRE_VIEWS)/pre_sketch_$$corner.lib || exit 1; done
 

@@ -141,7 +141,8 @@ pre_sketch-final:
 .PHONY: pre_sketch-cts pre_sketch-grt pre_sketch-route pre_sketch-eco-route pre_sketch-final
 
 # Abstract and timing views for the top
-# Each corner is written in a session of its own. The newest database is used
+# Each corner is written in a session of its own, the three side by side,
+# since each takes about 7 minutes. The newest database is used
 # unless PRE_VIEW_STAGE names one.
 PRE_VIEW_STAGE ?= $(firstword $(foreach stage,6_final 4_cts 3_place,$(if $(wildcard $(PRE_RESULTS)/$(stage).odb),$(stage))))
 PRE_VIEWS = $(PRE_BUILD)/views
@@ -153,8 +154,10 @@ PRE_VIEW = $(PRE_ORFS) CORNERS=$(1) PRE_VIEW_NAME=$(2) PRE_VIEW_LEF=$(3) \
 pre_sketch-views:
 	@echo "pre_sketch-views: from $(PRE_VIEW_STAGE).odb"
 	test -f $(PRE_RESULTS)/$(PRE_VIEW_STAGE).odb
-	$(call PRE_VIEW,slow,slow,1)
-	$(call PRE_VIEW,fast,fast,0)
-	$(call PRE_VIEW,typical,typical,0)
+	status=0; \
+	$(call PRE_VIEW,slow,slow,1) & slow=$$!; \
+	$(call PRE_VIEW,fast,fast,0) & fast=$$!; \
+	$(call PRE_VIEW,typical,typical,0) & typical=$$!; \
+	for pid in $$slow $$fast $$typical; do wait $$pid || status=1; done; exit $$status
 	test -s $(PRE_RESULTS)/pre_sketch.lef
 	for corner in slow fast typical; do test -s $(PRE_VIEWS)/pre_sketch_$$corner.lib || exit 1; done

@@ -3,7 +3,7 @@
 HANDOFF = $(PRE_ROOT)/build/handoff
 
 # Top timing and abstract views
-# Each corner is written in a session of its own.
+# Each corner is written in a session of its own, the three side by side.
 WOLFFISH_PRE_VIEWS = $(WOLFFISH_PRE_BUILD)/views
 WOLFFISH_PRE_VIEW = $(WOLFFISH_PRE_FLOW) CORNERS=$(1) PRE_VIEW_NAME=$(2) PRE_VIEW_LEF=$(3) \
   PRE_VIEW_DIR=$(WOLFFISH_PRE_VIEWS) \
@@ -13,9 +13,11 @@ WOLFFISH_PRE_VIEW = $(WOLFFISH_PRE_FLOW) CORNERS=$(1) PRE_VIEW_NAME=$(2) PRE_VIE
 
 wolffish_pre-handoff-views:
 	test -f $(WOLFFISH_PRE_RESULTS)/6_final.odb
-	$(call WOLFFISH_PRE_VIEW,slow,slow,1)
-	$(call WOLFFISH_PRE_VIEW,fast,fast,0)
-	$(call WOLFFISH_PRE_VIEW,typical,typical,0)
+	status=0; \
+	$(call WOLFFISH_PRE_VIEW,slow,slow,1) & slow=$$!; \
+	$(call WOLFFISH_PRE_VIEW,fast,fast,0) & fast=$$!; \
+	$(call WOLFFISH_PRE_VIEW,typical,typical,0) & typical=$$!; \
+	for pid in $$slow $$fast $$typical; do wait $$pid || status=1; done; exit $$status
 	test -s $(WOLFFISH_PRE_VIEWS)/wolffish_pre.lef
 	for corner in slow fast typical; do test -s $(WOLFFISH_PRE_VIEWS)/wolffish_pre_$$corner.lib || exit 1; done
 
@@ -79,9 +81,11 @@ ECO_TOP_VIEW = $(ECO_TOP_ORFS) PRE_SKETCH_TYPICAL_LIB=$(ECO_PRE_VIEWS)/pre_sketc
 
 wolffish_pre-eco-handoff-views:
 	test -f $(ECO_TOP_RESULTS)/6_final.odb
-	$(call ECO_TOP_VIEW,slow,1)
-	$(call ECO_TOP_VIEW,fast,0)
-	$(call ECO_TOP_VIEW,typical,0)
+	status=0; \
+	$(call ECO_TOP_VIEW,slow,1) & slow=$$!; \
+	$(call ECO_TOP_VIEW,fast,0) & fast=$$!; \
+	$(call ECO_TOP_VIEW,typical,0) & typical=$$!; \
+	for pid in $$slow $$fast $$typical; do wait $$pid || status=1; done; exit $$status
 	test -s $(ECO_TOP_VIEWS)/wolffish_pre.lef
 	for corner in slow fast typical; do test -s $(ECO_TOP_VIEWS)/wolffish_pre_$$corner.lib || exit 1; done
 

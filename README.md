@@ -60,7 +60,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make proof-lane-swap` | The proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped, on the mutants of CI's sign-off run, with its two bad inputs (`doc/verification.rst`) |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 15 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
-| `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
+| `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-views`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
 | `make eco-checks` | The own checks of revision 1 (`ECO_REVISION`, default `rev1`): four-state simulation of the patched RTL, the ECO check of grid, clock leaves and chains with scan shift, flat timing at SS and FF, the IR sum of both revised levels from their sign-off folders, the SLVT share and the clock across the hierarchy, with the bad inputs of the ECO check, the IR feeds and the clock report |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
@@ -79,6 +79,9 @@ Revision 1: the two functional changes are specified, reviewed (eight findings, 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
+- Release 1.1 has not been run. The commits since 1.0 read the constraints again on the extracted wires before the last repair and in the final report (`runs/constraints_after_routing.rst`), write the partition's and the top's views with derated, slew-indexed checks and hold them to flat timing (`make check-views`, `runs/view_timing.rst`), aim the top's last repair at 15 ps instead of 35 (`runs/top_repair_margin.rst`), write the hand-off SDCs from the final databases and read every hand-off folder back (`runs/handoff_readback.rst`), and add a partition bench that kills mutant 30. Each was tried on copies of the release 1.0 build, and none has been through one `make signoff` run.
+- `make check-views` fails at the partition's outputs: clock-to-output is up to 5.2 ps optimistic in setup at SS and about 9 ps in hold at FF, against its bound of 2.0 ps (`signoff/pending`). Every input is within 3.3 ps, against up to 52.8 ps for the views of release 1.0. `make signoff` fails on this check until it is fixed.
+- Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 - The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`_0277_` in the partition, `net4290` at the top). The stage takes up that net's wires and routes again, which costs one full router pass.
