@@ -51,6 +51,7 @@ if {$failures} {
 proc read_view {path cell} {
   set file [open $path]
   set templates {}
+  set template_indexes {}
   set pins {}
   set groups {}
   set number 0
@@ -78,7 +79,8 @@ proc read_view {path cell} {
               error "$path line $number: template $argument is not defined"
             }
             set variables [expr {$argument eq "scalar" ? {} : [dict get $templates $argument]}]
-            dict set arc tables $table [list {} {} {} $variables]
+            set indexes [expr {[dict exists $template_indexes $argument] ? [dict get $template_indexes $argument] : {{} {}}}]
+            dict set arc tables $table [list {*}$indexes {} $variables]
           }
         }
       }
@@ -117,6 +119,14 @@ proc read_view {path cell} {
     } elseif {$group eq "lu_table_template" && [regexp {^variable_\d\s*:\s*(\w+)\s*;$} $line -> variable]} {
       set template [lindex $groups end 1]
       dict set templates $template [concat [dict get $templates $template] $variable]
+    } elseif {$group eq "lu_table_template" && [regexp {^index_([12])\s*\((.*)\)\s*;$} $line -> axis text]} {
+      # Keep the template's axes for tables that give none of their own
+      set template [lindex $groups end 1]
+      if {![dict exists $template_indexes $template]} {
+        dict set template_indexes $template {{} {}}
+      }
+      set numbers [split [string map {"\"" "" " " "" "\\" ""} $text] ,]
+      dict set template_indexes $template [lreplace [dict get $template_indexes $template] [expr {$axis - 1}] [expr {$axis - 1}] $numbers]
     } elseif {$group eq "pin" && [regexp {^direction\s*:\s*(\w+)\s*;$} $line -> direction]} {
       dict set pins $pin direction $direction
     }
