@@ -111,6 +111,19 @@ The top's view
 
 The input checks of the top's view lost the derate of the engine's own paths and clock tree in the same way, over longer paths. Every output failed as having no flat path, because the check took the launch clock of an output path by a name that did not match. That is corrected in the script, but the corrected check has not been run. The top's views were not written again with the fix.
 
+Top's view, rewritten
+---------------------
+
+On the top's views written with the new writer, the check first stopped with an empty operand: the new tables take their axes from their templates, which the check's Liberty reader did not keep. With that fixed, ``make check-views-top-SS`` ran to its end on the base of the trial in the run record *Top repair margin* and failed::
+
+   views: SS setup, 718 figures compared (margin or delay, ps), list in .../pins_SS.txt
+   views: scan_in[5] rise                  view  -218.9 flat  -188.8 difference  +30.1
+   views: FAIL, scan_en rise has a setup arc from clk_core in the view and no setup path in the flat engine
+   views: FAIL, 118 figures where the view is optimistic by more than 2.0 ps, worst scan_in[5] rise by 30.1 ps
+   views: FAIL, 380 figures where the view is pessimistic by more than 5.0 ps, worst scan_out[68] fall by 660.6 ps
+
+The chain inputs are still optimistic, less than the 71.0 ps of the release view. The view is written with the scan ports free, so it has arcs on ``scan_en`` and ``scan_mode`` that the functional mode holds. The pessimism of 660.6 ps at ``scan_out[68]`` has not been traced, and the comparison of the top's view has not yet been seen to pass on any view, so its figures may still hold faults of the check.
+
 What is still open
 ------------------
 
@@ -120,4 +133,4 @@ The check fails on the rewritten base view at both corners, and it stays in ``ma
 - Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view, and by 8.7 to 9.5 ps at every ``est_data`` and ``scan_out`` pin, about 5% of the arc. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well. Derates left in the session are not the cause: a fast view written after every derate was set to 1.0 and the timing updated gives the same arc at ``scan_out[7]`` (209.08 ps at 1.44 fF and an ideal clock edge) as one written without that step. At the top the arc is derated by 0.95 (210.4 ps at 8.6 fF and 17.9 ps of clock slew, from a table value of about 221 ps), while the flat layout reaches the pin about 10 ps earlier.
 - About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
 
-Not run in this record: the views of revision 1 and ``eco-check-views``, the rewritten views of the top, the typical corner, the top's check at FF and on a rewritten view, and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
+Not run in this record: the views of revision 1 and ``eco-check-views``, the typical corner, the top's check at FF, and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
