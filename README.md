@@ -80,7 +80,7 @@ Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
 - Release 1.1 has not been run. The commits since 1.0 read the constraints again on the extracted wires before the last repair and in the final report (`runs/constraints_after_routing.rst`), write the partition's and the top's views with derated, slew-indexed checks and hold them to flat timing (`make check-views`, `runs/view_timing.rst`), aim the top's last repair at 15 ps instead of 35 (`runs/top_repair_margin.rst`), write the hand-off SDCs from the final databases and read every hand-off folder back (`runs/handoff_readback.rst`), and add a partition bench that kills mutant 30. Each was tried on copies of the release 1.0 build, and none has been through one `make signoff` run.
-- `make check-views` fails at the partition's outputs: clock-to-output is up to 5.2 ps optimistic in setup at SS and about 9 ps in hold at FF, against its bound of 2.0 ps (`signoff/pending`). Every input is within 3.3 ps, against up to 52.8 ps for the views of release 1.0. `make signoff` fails on this check until it is fixed.
+- `make check-views` fails at the partition's outputs: clock-to-output is up to 5.2 ps optimistic in setup at SS and about 9 ps in hold at FF, against its bound of 2.0 ps (`signoff/pending`). Every input is within 3.3 ps, against up to 52.8 ps for the views of release 1.0. The top's own view is still up to 30.1 ps optimistic at its chain inputs, and its comparison has not yet been seen to pass on any view. `make signoff` fails on this check until both are fixed.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
