@@ -108,7 +108,7 @@ if {!$failing} {
 # Each net keeps its extracted parasitics until repair changes it, and
 # repair_timing estimates the changed net from its incremental global route.
 # It does so only while every net is routed, and the nets that repair_design
-# adds are not, so the source is set by hand. Without it every new net was
+# adds are not, so the source is set here. Without it every new net was
 # timed with no wire at all (EST-0027). repair_design itself can only time
 # its new wires so, and runs only when the extracted wires break a limit.
 set cells_before {}
