@@ -122,7 +122,13 @@ On the top's views written with the new writer, the check first stopped with an 
    views: FAIL, 118 figures where the view is optimistic by more than 2.0 ps, worst scan_in[5] rise by 30.1 ps
    views: FAIL, 380 figures where the view is pessimistic by more than 5.0 ps, worst scan_out[68] fall by 660.6 ps
 
-The chain inputs are still optimistic, less than the 71.0 ps of the release view. The view is written with the scan ports free, so it has arcs on ``scan_en`` and ``scan_mode`` that the functional mode holds. The pessimism of 660.6 ps at ``scan_out[68]`` has not been traced, and the comparison of the top's view has not yet been seen to pass on any view, so its figures may still hold faults of the check.
+``make check-views-top-FF`` failed likewise::
+
+   views: FF hold, 714 figures compared (margin or delay, ps), list in .../pins_FF.txt
+   views: FAIL, 568 figures where the view is optimistic by more than 2.0 ps, worst scan_out[70] fall by 349.6 ps
+   views: FAIL, 15 figures where the view is pessimistic by more than 5.0 ps, worst scan_in[5] rise by 7.9 ps
+
+The chain inputs are still optimistic, less than the 71.0 ps of the release view. The view is written with the scan ports free, so it has arcs on ``scan_en`` and ``scan_mode`` that the functional mode holds. The pessimism of 660.6 ps at ``scan_out[68]`` at SS and the optimism of 349.6 ps at ``scan_out[70]`` at FF have not been traced, and the comparison of the top's view has not yet been seen to pass on any view, so its figures may still hold faults of the check.
 
 What is still open
 ------------------
@@ -133,4 +139,4 @@ The check fails on the rewritten base view at both corners, and it stays in ``ma
 - Outputs at FF hold are optimistic by up to 9.5 ps, 2.2 ps more than with the release view, and by 8.7 to 9.5 ps at every ``est_data`` and ``scan_out`` pin, about 5% of the arc. The model's clock-to-output arcs are the late figures only, which the top then reads for hold as well. Derates left in the session are not the cause: a fast view written after every derate was set to 1.0 and the timing updated gives the same arc at ``scan_out[7]`` (209.08 ps at 1.44 fF and an ideal clock edge) as one written without that step. At the top the arc is derated by 0.95 (210.4 ps at 8.6 fF and 17.9 ps of clock slew, from a table value of about 221 ps), while the flat layout reaches the pin about 10 ps earlier.
 - About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
 
-Not run in this record: the views of revision 1 and ``eco-check-views``, the typical corner, the top's check at FF, and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
+Not run in this record: the views of revision 1 and ``eco-check-views``, the typical corner and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
