@@ -160,3 +160,47 @@ On the top rebuilt from the frozen RTL, with the partition from a clean checkout
    check-flat-timing: pass
 
 The worst setup is ``scan_in[57]`` into ``u_sketch_l3`` (+1.7 ps), and the worst hold is inside each partition at FF, ``sweep_counters[85]`` into the write data of ``gen_row[3].u_row/u_mem_b`` (+2.6 ps), the same as in the partition's own sign-off. The notes on the abstract check above no longer apply, since both levels now stand on one abstract.
+
+Reference registers as sign-off chooses them
+--------------------------------------------
+
+In the ``make signoff`` run of commit ``73b45fa`` (run record *Release 1.1 candidate run*), ``make check-flat-timing`` failed on hold at SS at a chain input of the top's own logic::
+
+   flat: SS hold WNS -6.8 ps, TNS -6.8 ps, 1 failing endpoints
+   flat: FAIL, SS hold slack -6.8 ps
+
+The path is ``scan_in[66]`` into ``u_tenant.gen_write_stage[4].data_in[8]$_DFF_P_/SI``, and its input delay counted from ``u_sketch_l2/gen_row[3].u_row/p4_counters[78]$_DFF_P_/CLK``, a register inside a partition whose clock arrives at 442.6 ps. The SDC's helper takes the register nearest the mean clock arrival and leaves out those of macros. Sign-off times the top with the partitions as macros, so it chooses among the top's own registers (``u_fifo.u_read.head_data[58]$_DFF_P_/CLK`` at SS in that run), while the flat session saw the partitions' 16,956 registers as ordinary cells and chose one of theirs. The flat check therefore timed the port budgets against another reference than sign-off, which the note above already listed as a difference of a few ps. Here it cost 6.8 ps of hold at SS, and at FF ``desc_data[66]`` into ``u_ingress.held_data[66]$_DFF_P_`` missed hold by 1.7 ps for the same reason, both at port budgets only.
+
+``flow/common/flat_timing.tcl`` now leaves the registers of the partitions and the memories out of the mean while the SDC is read, and prints the chosen registers. On the same build, from the sign-off folders of that run::
+
+   flat: clk_core budgets count from u_fifo.u_read.head_data[58]$_DFF_P_/CLK
+   flat: clk_rpt budgets count from u_fifo.u_write.u_read_pointer_sync.q[7]$_DFF_P_/CLK
+   flat: SS setup WNS +20.4 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: SS hold WNS +8.3 ps, TNS 0.0 ps, 0 failing endpoints
+   flat: SS clock hierarchy, 18829 registers, insertion min 452.9 max 517.4 ps (at most 595), skew 64.5 ps (at most 100)
+   flat: clk_core budgets count from u_tenant.stage_payload[161]$_DFF_P_/CLK
+   flat: clk_rpt budgets count from u_fifo.u_write.write_pointer[4]$_DFF_P_/CLK
+   flat: FF hold WNS +5.1 ps, TNS 0.0 ps, 0 failing endpoints
+
+Each reference is the one that sign-off's effective SDC of that run names for the same mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat check, base of ``73b45fa``
+     - Before
+     - After
+   * - Reference of ``clk_core`` at SS
+     - ``u_sketch_l2/.../p4_counters[78]``
+     - ``u_fifo.u_read.head_data[58]`` (sign-off's)
+   * - SS setup
+     - +21.2 ps
+     - +20.4 ps
+   * - SS hold
+     - -6.8 ps
+     - +8.3 ps
+   * - FF hold
+     - -1.7 ps
+     - +5.1 ps
+
+The revision's flat check (``make eco-check-flat-timing``) reads the same script.

@@ -81,9 +81,47 @@ set_cmd_units -time ps -capacitance fF
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set_operating_conditions -analysis_type on_chip_variation
+
+# Choose the port budgets' reference registers as sign-off does
+# Sign-off times the top with the partitions and memories as macros, whose
+# registers take no part in the mean clock arrival. Here the partitions are
+# flat, so their registers are left out while the SDC is read. Counted in,
+# they moved the reference of clk_core into u_sketch_l2, and hold at a chain
+# input of the top missed by 6.8 ps at SS against sign-off's reference.
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [namespace which ::clock_arrival::all_latencies] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [::clock_arrival::all_latencies [concat $skip fakeregfile_128x64 fakeram_256x64]] {
+        dict for {pin corners} $pins {
+          if {[lsearch -exact $::partitions [lindex [split [get_full_name $pin] /] 0]] < 0} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
 source [dict get $inputs sdc]
+rename ::source {}
+rename ::flat_source ::source
+if {[namespace which ::clock_arrival::all_latencies] eq ""} {
+  fail "the SDC read no helper of the port budgets"
+  exit 1
+}
+rename ::clock_arrival::latencies {}
+rename ::clock_arrival::all_latencies ::clock_arrival::latencies
 set_propagated_clock [all_clocks]
 puts "flat: constrained by [dict get $inputs sdc]"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock name
+  puts "flat: $clock budgets count from $name"
+}
 
 # Count drivers without parasitics
 # A driver whose net has no load has no wire either, and is left out.
