@@ -28,7 +28,7 @@ Views
    * - ``LEVEL.odb``
      - Routed OpenROAD database
 
-The timing models are written without a driving cell on the inputs and without the 5% on-chip variation derate of the cells, because your own constraints add both. The memories keep the part of their derate that goes beyond the cells', since they have only a typical view. Timing through the memories and their power are estimates for that reason.
+The timing models are written without a driving cell on the inputs, because your own constraints add one. Their delay arcs leave out the 5% on-chip variation derate of the cells, which your constraints apply to them, while their setup and hold checks carry the level's own derate, because no constraint derates a check. The checks are tables over the data slew at the pin and the clock slew, and the clock-to-output arcs are tables over the clock slew and the load. The fast model's clock-to-output arcs are the early arrivals and those of the slow and typical models the late ones, so hold at SS and setup at FF through an output are read from the other side, about 5% of the arc optimistic (plan, section Hand-off view accuracy). The memories keep the part of their derate that goes beyond the cells', since they have only a typical view. Timing through the memories and their power are estimates for that reason.
 
 Parasitics
 ~~~~~~~~~~

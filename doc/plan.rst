@@ -137,6 +137,10 @@ A view that is exact up to the approximations of its tables would differ from th
 
 Added up, that is about 2 ps, so a view may be optimistic by at most 2.0 ps at any pin. Pessimism costs only margin. It is held to 5.0 ps, so that a view whose slews or derates are wrong in the other direction is refused as well.
 
+A Liberty arc has one table, which the top reads for setup and for hold alike, while the early and late arrivals at an output differ by about 5% of the arc in one corner. The difference comes from the capacitance ranges of the cells' pins, whose low end the early side takes (10 ps at FF at ``scan_out[7]``). The fast view therefore carries the early clock-to-output arcs, because hold binds at FF, and the slow and typical views carry the late ones. Hold at SS and setup at FF through a partition's outputs read the other side and may be optimistic by that 5%, which flat timing covers, since it judges hold at both corners. Each pin of a view also carries the capacitance range of the partition's own net, so that the top's driver sees the low end on the early side as it does in the flat design.
+
+The top's load on an output reaches the partition's driver through the partition's wire from the driver to the pin. ``write_timing_model`` adds only the driver's own change with load, so the writer adds that wire's resistance, read from the SPEF, times the load. The output buffers are placed at their pins before the clock tree is built, so that this wire is short.
+
 The top's own view (``wolffish_pre_ss.lib`` and ``wolffish_pre_ff.lib`` of the hand-off) is held to the same bounds against the flat engine. There each check's margin and each clock-to-output delay of the view, taken at the slews that the SDC's driving cell gives and at the SDC's load of 4 fF, is compared with the same figure timed through the flat engine.
 
 Repair margins after routing

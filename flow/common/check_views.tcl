@@ -262,8 +262,14 @@ proc ::source {args} {
 
 # Constrain as in the top's SDC
 # The functional mode is signed off with the scan ports held at 0, so the
-# flow's setting that frees them must not leak in here.
-unset -nocomplain ::env(SCAN_PORTS_FREE)
+# flow's setting that frees them must not leak into the partition's two
+# sessions. The top's view is written with the scan ports free, so that it
+# holds the arcs of both modes, and the engine is timed the same way.
+if {$session eq "engine"} {
+  set ::env(SCAN_PORTS_FREE) 1
+} else {
+  unset -nocomplain ::env(SCAN_PORTS_FREE)
+}
 set ::clock_tree_built 1
 set_cmd_units -time ps -capacitance fF
 set_operating_conditions -analysis_type on_chip_variation
@@ -363,11 +369,13 @@ proc engine_figures {port direction} {
         set margin [$path_end margin]
         set value [expr {1e12 * ($::side eq "max" ? $data - $latency + $margin : $latency - $data + $margin)}]
       } else {
+        # Count an output's delay from its clock's launching edge
         set clock [get_property $path_end startpoint_clock]
         if {![catch {get_name $clock} clock_name]} {
           set clock $clock_name
         }
-        set value [expr {1e12 * $data}]
+        set launch [lindex [[get_clocks $clock] waveform] 0]
+        set value [expr {1e12 * ([$path_end data_arrival_time] - $launch)}]
       }
       set key [list $::check $clock $rf]
       set worse [expr {$direction eq "input" || $::side eq "max" ? "max" : "min"}]
@@ -519,6 +527,16 @@ if {[llength $optimistic]} {
 if {[llength $pessimistic]} {
   fail [format "%d figures where the view is pessimistic by more than %.1f ps, worst %s by %.1f ps" \
     [llength $pessimistic] $pessimism_max [lindex $pessimistic end 0] [expr {-[lindex $pessimistic end 3]}]]
+}
+
+# Report the listed pins' paths in the flat design
+if {$session eq "flat"} {
+  foreach name [split [expr {[info exists ::env(VIEWS_REPORT_PINS)] ? $::env(VIEWS_REPORT_PINS) : ""}]] {
+    sta::redirect_file_begin $report_dir/flat_[string map {/ _} $name]_$corner.rpt
+    report_checks -through [get_pins $name] -path_delay $side -format full_clock_expanded \
+      -fields {slew cap input_pin} -digits 1
+    sta::redirect_file_end
+  }
 }
 
 # Report the worst figure's path in the flat design

@@ -71,6 +71,8 @@ proc view_read_tables {path} {
       }
     } elseif {$line eq "\}"} {
       set groups [lrange $groups 0 end-1]
+    } elseif {[lindex $groups end 0] eq "pin" && [regexp {^capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> value]} {
+      dict set tables [list $pin "" "" capacitance] [list {} [list $value]]
     } elseif {[regexp {^related_pin\s*:\s*"([^"]+)"} $line -> value]} {
       set related $value
     } elseif {[regexp {^timing_type\s*:\s*(\w+)} $line -> value]} {
@@ -85,6 +87,173 @@ proc view_read_tables {path} {
   return $tables
 }
 
+# Return a table's value at x, linear between points and beyond the ends
+proc view_interpolate {index values x} {
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
+}
+
+# Return the wire resistance from each output's driver to its pin, ohm
+# The resistance is summed along the least resistive path of the net's
+# resistor network in the SPEF. Without a SPEF, as before routing, it is 0.
+proc view_pin_resistance {spef ports} {
+  if {$spef eq ""} {
+    return [dict create {*}[concat {*}[lmap port $ports { list $port 0.0 }]]]
+  }
+  set file [open $spef]
+  set names {}
+  set wanted {}
+  foreach port $ports {
+    dict set wanted $port 1
+  }
+  set resistance {}
+  set net ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $wanted $name]} {
+      dict set names "*$index" $name
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> id]} {
+      set net [expr {[dict exists $names $id] ? [dict get $names $id] : ([dict exists $wanted $id] ? $id : "")}]
+      set driver ""
+      set edges {}
+      set section ""
+    } elseif {$net eq ""} {
+      continue
+    } elseif {[regexp {^\*(CONN|CAP|RES)$} $line -> section]} {
+    } elseif {$section eq "CONN" && [regexp {^\*I (\S+) O} $line -> pin]} {
+      set driver $pin
+    } elseif {$section eq "RES" && [regexp {^\d+ (\S+) (\S+) ([-0-9.eE+]+)} $line -> from to value]} {
+      dict lappend edges $from [list $to $value]
+      dict lappend edges $to [list $from $value]
+    } elseif {$line eq "*END"} {
+      if {$driver eq ""} {
+        error "view_pin_resistance: net $net has no driver in $spef"
+      }
+      set distance [dict create $driver 0.0]
+      set changed 1
+      while {$changed} {
+        set changed 0
+        dict for {node length} $distance {
+          foreach edge [expr {[dict exists $edges $node] ? [dict get $edges $node] : {}}] {
+            lassign $edge next value
+            set candidate [expr {$length + $value}]
+            if {![dict exists $distance $next] || $candidate < [dict get $distance $next] - 1e-6} {
+              dict set distance $next $candidate
+              set changed 1
+            }
+          }
+        }
+      }
+      if {![dict exists $distance $net]} {
+        error "view_pin_resistance: no resistor path from $driver to $net in $spef"
+      }
+      dict set resistance $net [dict get $distance $net]
+      set net ""
+    }
+  }
+  close $file
+  foreach port $ports {
+    if {![dict exists $resistance $port]} {
+      error "view_pin_resistance: $port has no net in $spef"
+    }
+  }
+  return $resistance
+}
+
+# Return each port's own capacitance on both sides, fF
+# Liberty gives the cells' pins a range of capacitance, and the early side
+# takes the low end. write_timing_model writes the late side only, which
+# at FF made the top's driver of clk_core 1.3 ps slower in the view than in
+# the flat design. The outputs must carry no load of the SDC here. Keys are
+# {port side}.
+proc view_pin_caps {corner model} {
+  set scene [sta::find_scene $corner]
+  set caps {}
+  set worst 0.0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "view_pin_caps: port $name has no net of its name"
+    }
+    foreach side {min max} {
+      dict set caps $name $side [expr {1e15 * [$net capacitance $scene $side]}]
+    }
+    set key [list $name "" "" capacitance]
+    if {![dict exists $model $key]} {
+      error "view_pin_caps: the model gives $name no capacitance"
+    }
+    set gap [expr {[dict get $caps $name max] - [lindex [dict get $model $key] 1 0]}]
+    if {abs($gap) > abs($worst)} {
+      set worst $gap
+    }
+  }
+  puts [format "view: pin capacitance ranges of %d ports, late side within %.3f fF of write_timing_model" \
+    [dict size $caps] $worst]
+  return $caps
+}
+
+# Return the clock-to-output delays of every output over the model's axes
+# write_timing_model takes the late arrival at the level's own load and adds
+# only the driver's own change with the load. Two things are put right here.
+# The fast view takes the early arrival, which the Liberty pin capacitance
+# ranges make about 5% shorter, because it serves hold. And the top's share
+# of the load is also seen through the resistance of the level's wire from
+# the driver to the pin, which adds that resistance times the share. Keys
+# are {clock_slew pin related table}, values a list over the load axis, ps.
+proc view_output_delays {models clock_ports clock_slews side resistance caps} {
+  set base [dict get $models [lindex $clock_slews 0]]
+  set arcs {}
+  dict for {key value} $base {
+    lassign $key pin related type table
+    if {$type eq "falling_edge"} {
+      error "view_output_delays: $pin has a falling_edge arc, which is not timed here"
+    }
+    if {$type eq "rising_edge" && [regexp {^cell_(rise|fall)$} $table -> rf]} {
+      lappend arcs [list $pin $related $table $rf]
+    }
+  }
+  set port_clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set port_clocks [get_full_name $source] $clock
+    }
+  }
+  set delays {}
+  set worst_shift 0.0
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    set model [dict get $models $clock_slew]
+    foreach arc $arcs {
+      lassign $arc pin related table rf
+      lassign [dict get $model [list $pin $related rising_edge $table]] axis values
+      set own [dict get $caps $pin $side]
+      set path_end [lindex [find_timing_paths -from [dict get $port_clocks $related] -${rf}_to [get_ports $pin] \
+        -path_delay $side -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$path_end eq "" || [$path_end is_unconstrained]} {
+        error "view_output_delays: $pin has no $side path for its $table arc"
+      }
+      set launch [lindex [[dict get $port_clocks $related] waveform] 0]
+      set shift [expr {1e12 * ([$path_end data_arrival_time] - $launch) - [view_interpolate $axis $values $own]}]
+      if {abs($shift) > abs($worst_shift)} {
+        set worst_shift $shift
+      }
+      set wire [dict get $resistance $pin]
+      set row {}
+      foreach load $axis value $values {
+        lappend row [expr {$value + $shift + ($load > $own ? 1e-3 * $wire * ($load - $own) : 0.0)}]
+      }
+      dict set delays [list $clock_slew $pin $related $table] $row
+    }
+  }
+  set worst_wire [tcl::mathfunc::max {*}[dict values $resistance]]
+  puts [format "view: %d clock-to-output tables on the %s side, moved by at most %+.2f ps at the pin's own load, wires to the pins up to %.0f ohm" \
+    [llength $arcs] $side $worst_shift $worst_wire]
+  return $delays
+}
+
 # Write a timing view with slew-indexed checks and clock-to-output arcs
 # write_timing_model takes the derates out before it times and gives scalar
 # checks at the session's input slew, an ideal edge here. The top derates
@@ -95,7 +264,7 @@ proc view_read_tables {path} {
 # are written at each clock slew. The first points of both grids are an
 # ideal edge, where the model's own checks must come out again with the
 # derates taken out, which holds these margins to write_timing_model's.
-proc view_write {path corner data_slews clock_slews} {
+proc view_write {path corner data_slews clock_slews output_side spef} {
   set work [file rootname $path]_work
   file mkdir $work
   set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
@@ -167,6 +336,12 @@ proc view_write {path corner data_slews clock_slews} {
   }
   puts "view: $compared checks agree with write_timing_model at an ideal edge"
 
+  # Take the clock-to-output arcs on the view's side, derates still out
+  set resistance [view_pin_resistance $spef [lmap port [all_outputs] { get_full_name $port }]]
+  set_load -pin_load 0 [all_outputs]
+  set caps [view_pin_caps $corner $base]
+  set output_delays [view_output_delays $models $clock_ports $clock_slews $output_side $resistance $caps]
+
   # Copy the base model with the new tables
   set in [open $work/clock_[lindex $clock_slews 0].lib]
   set out [open $path w]
@@ -206,6 +381,15 @@ proc view_write {path corner data_slews clock_slews} {
     if {[info exists template] && [regexp {^index_1\s*\(\s*"(.*)"\s*\)} $text -> loads] && [lindex $groups end 0] eq "lu_table_template"} {
       lappend templates $template [string trim $loads]
     }
+    if {[lindex $groups end 0] eq "pin" && [regexp {^capacitance\s*:} $text] && [dict exists $caps $pin]} {
+      lassign [lmap side {min max} { format %.5f [dict get $caps $pin $side] }] low high
+      puts $out $line
+      foreach rf {rise fall} {
+        puts $out "$indent$rf\_capacitance : $high;"
+        puts $out "$indent$rf\_capacitance_range ($low, $high);"
+      }
+      continue
+    }
     if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> name argument]} {
       lappend groups [list $name $argument]
       if {$name eq "pin"} {
@@ -234,7 +418,11 @@ proc view_write {path corner data_slews clock_slews} {
             if {![dict exists $models $clock_slew $key]} {
               error "view_write: the model at clock slew $clock_slew has no $name of $pin"
             }
-            lappend rows "\"[join [lindex [dict get $models $clock_slew $key] 1] {, }]\""
+            set values [lindex [dict get $models $clock_slew $key] 1]
+            if {[string match cell_* $name]} {
+              set values [lmap value [dict get $output_delays [list $clock_slew $pin $related $name]] { format %.5f $value }]
+            }
+            lappend rows "\"[join $values {, }]\""
           }
           puts $out "$indent$name\(view_$argument\) \{"
           puts $out "$indent  values([join $rows {, }]);"

@@ -33,10 +33,16 @@ if {[string match 6_* $stage]} {
 # slews that the top delivers at the partition's pins in the release build,
 # up to 160 ps on a data pin and 33 ps on clk_core at SS.
 set_clock_latency -source 0 [all_clocks]
+
+# Take the clock-to-output arcs on the hold side in the fast view
+# A Liberty arc has one table, and the fast view serves hold, where the
+# early arrival binds. The slow and typical views keep the late one.
+set output_side [expr {$corner eq "fast" ? "min" : "max"}]
 source $::env(PRE_COMMON_DIR)/view_tables.tcl
 file mkdir $::env(PRE_VIEW_DIR)
 view_write $::env(PRE_VIEW_DIR)/$::env(DESIGN_NAME)_$::env(PRE_VIEW_NAME).lib $corner \
-  {0 15 30 60 100 160 240 320} {0 20 40}
+  {0 15 30 60 100 160 240 320} {0 20 40} $output_side \
+  [expr {[string match 6_* $stage] ? "$results/6_final.spef" : ""}]
 
 # Write the abstract once
 if {[info exists ::env(PRE_VIEW_LEF)] && $::env(PRE_VIEW_LEF)} {
