@@ -140,3 +140,89 @@ The check fails on the rewritten base view at both corners, and it stays in ``ma
 - About 220 inputs at SS remain 2 to 3.3 ps optimistic, most of them ``op_key`` and ``op_valid`` of ``u_sketch_l0`` and ``u_sketch_l1``, whose top wires are long.
 
 Not run in this record: the views of revision 1 and ``eco-check-views``, the typical corner and the whole ``make check-views``. The top's repair on the rewritten views of the base was tried (run record *Top repair margin*).
+
+Output arcs and the partition's boundary
+----------------------------------------
+
+The three effects above were traced on the build of the ``make signoff`` run of commit ``73b45fa`` (run record *Release 1.1 candidate run*), whose own ``make check-views`` failed as before (SS 5.1 ps optimistic at ``u_sketch_l2/scan_out[1]``, FF 9.0 ps at ``u_sketch_l1/est_data[14]``).
+
+Early and late arrivals. In the partition alone at FF, with every derate at 1.0, the same path reaches ``scan_out[7]`` at 217.2 ps late and 207.2 ps early. The cells' Liberty pins have capacitance ranges (``BUFx12f`` input 2.24 to 2.71 fF), and the early side takes the low end, so each net loads its driver less. ``write_timing_model`` writes the late arrival only (its clocked output arcs take the maximum), and the top then reads it for hold as well. The fast view now takes the early arrival, and the slow and typical views keep the late one. Each pin of the view also carries the capacitance range of the partition's own net, since at FF the top's driver of ``clk_core`` saw 8.9 fF in the view against 8.0 fF in the flat design and was 1.3 ps slower.
+
+The wire after the output buffer. The port buffers were placed near the registers that feed them, up to 83 um from the pins, so the wire from buffer to pin had up to 2,047 ohm (``scan_out[1]``, from the SPEF). ``write_timing_model`` adds only the buffer's own change with load, so the top's load behind that resistance was missing, about 10 ps for 5 fF at SS. Setting a load on the port in the partition's session could not measure it, because OpenSTA leaves a port's ``set_load`` out while it is below the net's extracted capacitance. The writer now adds the resistance, read from the SPEF, times the top's share of the load. On the release partition that overshot, to 6.5 ps pessimism at ``u_sketch_l2/scan_out[1]`` at SS, because the buffer's own delay still counts the whole load lumped. The boundary was therefore fixed as well: ``flow/pre_sketch/cts_pre.tcl`` places every output buffer at its pin before the clock tree, so that the long wire lies before the buffer and is timed and repaired inside the partition. The worst wire from buffer to pin is then 146 ohm.
+
+The check itself. The top's engine comparison took an output's delay from the first pin of the data path, which for a propagated clock is the register's clock pin, so it left out the clock tree (the 660.6 ps and 349.6 ps above). It now counts from the launching edge, as the writer does. The engine is also timed with the scan ports free, as the top's view is written.
+
+Results. The partition was rebuilt with its output buffers at the pins in a build of its own (setup +18.6 ps, hold +7.1 ps after the flow's last repair, against +18.1 and +7.1 ps in the release partition), its views written with the new writer, and ``make check-views-partition-SS`` and ``-FF`` run against the top of the ``73b45fa`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition view against flat, ps
+     - ``73b45fa`` run
+     - Early side, ranges, wire term, old boundary
+     - Same, output buffers at the pins
+   * - SS setup, most optimistic
+     - +5.1
+     - +3.4 (``u_sketch_l0/op_key[32]``)
+     - +1.2 (``u_sketch_l0/op_key[32]``)
+   * - SS setup, most pessimistic
+     - 
+     - -6.5 (``u_sketch_l2/scan_out[1]``)
+     - -1.0 (``u_sketch_l0/est_data[11]``)
+   * - FF hold, most optimistic
+     - +9.0
+     - +3.8 (``u_sketch_l0/scan_out[9]``)
+     - +0.7 (``u_sketch_l0/est_data[11]``)
+   * - FF hold, most pessimistic
+     - 
+     - -1.2
+     - -1.4 (``u_sketch_l0/op_valid``)
+   * - Verdict
+     - FAIL
+     - FAIL
+     - pass at both corners
+
+::
+
+   views: u_sketch_l0/op_key[32]           view  +629.3 flat  +628.1 difference   +1.2
+   views: u_sketch_l0/est_data[11]         view  +580.6 flat  +581.6 difference   -1.0 (most pessimistic)
+   views: pre_sketch SS pass
+   views: u_sketch_l0/est_data[11]         view   +95.1 flat   +94.3 difference   +0.7
+   views: u_sketch_l0/op_valid             view   +73.5 flat   +74.9 difference   -1.4 (most pessimistic)
+   views: pre_sketch FF pass
+
+The middle column was measured on views of the release partition, at SS without the capacitance ranges and at FF with them (without them FF gave +4.8 ps). The top of the ``73b45fa`` run was built on that run's views, and the check times both sessions on the same netlists, so the comparison holds. The top has not been rebuilt on the new partition, and ``make signoff`` has not been run with these changes.
+
+The top's view, with the check corrected
+----------------------------------------
+
+Two faults of the engine comparison were found on the way and corrected in ``flow/common/check_views.tcl``. An output's flat delay is now counted from the clock's arrival at the clock port, which holds the launching edge and the SDC's driving cell (5.8 ps at SS), both outside the view, and the view's table is read at the pin's own capacitance plus the SDC's 4 fF, as a chip's timer loads it, instead of at 4 fF alone. At ``scan_out[22]`` at SS the difference went from +69.1 ps to -1.9 ps.
+
+The top's views were then written with the new writer from the top of the ``73b45fa`` run and the partition rebuilt with its output buffers at the pins, and ``make check-views-top-SS`` and ``-FF`` were run on them. Both fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's view against the engine, ps
+     - SS setup
+     - FF hold
+   * - Figures compared
+     - 726
+     - 722
+   * - Most optimistic
+     - +53.8 (``scan_out[29]`` rise)
+     - +11.9 (``scan_out[37]`` rise)
+   * - Most pessimistic
+     - -19.1 (``scan_en`` rise)
+     - -25.3 (``scan_out[29]`` rise)
+   * - ``desc_data``, 190 figures
+     - within bounds
+     - within bounds
+   * - ``rpt_data``, 162 figures
+     - all pessimistic, about -17
+     - all optimistic, about +7
+   * - ``scan_in``, 144 figures
+     - up to +26.4 (``scan_in[8]``)
+     - up to -7.9
+
+The top has the fault that the partition had. Its ports are driven across up to 149 um of wire by their last buffer (``scan_out[37]``, ``wire3272``), and the writer found up to 3,802 ohm from a driver to a pin. The wire term then overshoots at SS (``scan_out[37]`` -10.5 ps) and, added to the early side as well, makes the fast view's arcs too long (+11.9 ps). The same placement of the port buffers at the top's pins is the next change, and it needs a rebuild of the top. The optimism of the chain inputs at SS and the offsets of the ``clk_rpt`` inputs have not been traced.

@@ -64,7 +64,7 @@ proc read_view {path cell} {
       switch -- $name {
         pin {
           set pin $argument
-          dict set pins $pin [dict create direction "" arcs {}]
+          dict set pins $pin [dict create direction "" arcs {} capacitance {0 0}]
         }
         timing {
           set arc [dict create type "" related "" tables {}]
@@ -129,6 +129,10 @@ proc read_view {path cell} {
       dict set template_indexes $template [lreplace [dict get $template_indexes $template] [expr {$axis - 1}] [expr {$axis - 1}] $numbers]
     } elseif {$group eq "pin" && [regexp {^direction\s*:\s*(\w+)\s*;$} $line -> direction]} {
       dict set pins $pin direction $direction
+    } elseif {$group eq "pin" && [regexp {^capacitance\s*:\s*([-0-9.eE+]+)\s*;$} $line -> value]} {
+      dict set pins $pin capacitance [list $value $value]
+    } elseif {$group eq "pin" && [regexp {^rise_capacitance_range\s*\(\s*([-0-9.eE+]+)\s*,\s*([-0-9.eE+]+)\s*\)\s*;$} $line -> low high]} {
+      dict set pins $pin capacitance [list $low $high]
     }
   }
   close $file
@@ -343,6 +347,25 @@ proc interpolate {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / double($x1 - $x0)}]
 }
 
+# Return a clock's rising arrival at its source port on this session's side
+proc clock_port_arrival {clock} {
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set vertex [lindex [$port vertices] 0]
+  set paths [$vertex path_iterator rise $::side]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp { (\S+) \^ \(clock} [$path tag] -> name] && $name eq $clock} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    error "clock_port_arrival: $clock has no rising arrival at [get_full_name $port]"
+  }
+  return $arrival
+}
+
 # Return the figures of a port in the flat engine
 # An input gives each check's margin as write_timing_model would take it,
 # from the pin to every register it reaches, and an output the delay from
@@ -369,13 +392,14 @@ proc engine_figures {port direction} {
         set margin [$path_end margin]
         set value [expr {1e12 * ($::side eq "max" ? $data - $latency + $margin : $latency - $data + $margin)}]
       } else {
-        # Count an output's delay from its clock's launching edge
+        # Count an output's delay from its clock's arrival at the clock port
+        # The port's arrival holds the launching edge and the delay of the
+        # SDC's driving cell, which lies outside the view.
         set clock [get_property $path_end startpoint_clock]
         if {![catch {get_name $clock} clock_name]} {
           set clock $clock_name
         }
-        set launch [lindex [[get_clocks $clock] waveform] 0]
-        set value [expr {1e12 * ([$path_end data_arrival_time] - $launch)}]
+        set value [expr {1e12 * ([$path_end data_arrival_time] - [clock_port_arrival $clock])}]
       }
       set key [list $::check $clock $rf]
       set worse [expr {$direction eq "input" || $::side eq "max" ? "max" : "min"}]
@@ -395,6 +419,8 @@ if {$session eq "engine"} {
   # checks. A positive difference is time that the view gives and the flat
   # engine does not have.
   set derate [dict get {max 1.05 min 0.95} $side]
+
+  # Load an output as the SDC loads the top's port, behind the view's own pin
   set load 4.0
   set port_clocks {}
   foreach clock [all_clocks] {
@@ -427,7 +453,8 @@ if {$session eq "engine"} {
           }
           set view [table_value $entry [get_property $port slew_$side] [dict get $clock_slews $clock] 0]
         } elseif {$type eq "rising_edge" && [regexp {^cell_(rise|fall)$} $table -> rf]} {
-          set view [expr {$derate * [table_value $entry 0 [dict get $clock_slews $clock] $load]}]
+          set own [lindex [dict get $view_pins $pin capacitance] [expr {$side eq "max"}]]
+          set view [expr {$derate * [table_value $entry 0 [dict get $clock_slews $clock] [expr {$own + $load}]]}]
         } else {
           continue
         }
