@@ -150,7 +150,7 @@ Early and late arrivals. In the partition alone at FF, with every derate at 1.0,
 
 The wire after the output buffer. The port buffers were placed near the registers that feed them, up to 83 um from the pins, so the wire from buffer to pin had up to 2,047 ohm (``scan_out[1]``, from the SPEF). ``write_timing_model`` adds only the buffer's own change with load, so the top's load behind that resistance was missing, about 10 ps for 5 fF at SS. Setting a load on the port in the partition's session could not measure it, because OpenSTA leaves a port's ``set_load`` out while it is below the net's extracted capacitance. The writer now adds the resistance, read from the SPEF, times the top's share of the load. On the release partition that overshot, to 6.5 ps pessimism at ``u_sketch_l2/scan_out[1]`` at SS, because the buffer's own delay still counts the whole load lumped. The boundary was therefore fixed as well: ``flow/pre_sketch/cts_pre.tcl`` places every output buffer at its pin before the clock tree, so that the long wire lies before the buffer and is timed and repaired inside the partition. The worst wire from buffer to pin is then 146 ohm.
 
-The check itself. The top's engine comparison took an output's delay from the first pin of the data path, which for a propagated clock is the register's clock pin, so it left out the clock tree (the 660.6 ps and 349.6 ps above). It now counts from the launching edge, as the writer does. The engine is also timed with the scan ports free, as the top's view is written.
+The check itself. The top's engine comparison took an output's delay from the first pin of the data path, which for a propagated clock is the register's clock pin, so it left out the clock tree (the 660.6 ps and 349.6 ps above). It now counts from the clock's arrival at its port (see the last section). The engine is also timed with the scan ports free, as the top's view is written.
 
 Results. The partition was rebuilt with its output buffers at the pins in a build of its own (setup +18.6 ps, hold +7.1 ps after the flow's last repair, against +18.1 and +7.1 ps in the release partition), its views written with the new writer, and ``make check-views-partition-SS`` and ``-FF`` run against the top of the ``73b45fa`` run:
 
