@@ -145,9 +145,51 @@ proc route_changed {tag} {
       }
     }
   }
+  route_with_retries $tag $arguments $known
+
+  # Take up the nets that hold violations and route again
+  # The top's revision kept 216 violations (spacing, shorts and end-of-line
+  # keep-outs) and four opens around its new cells after one route. The
+  # router does not go back to a finished route by itself, so each round takes
+  # up the wires of every net named at a violation, and the router joins them
+  # again on their global routes.
+  for {set round 1} {$round <= $::env(ECO_RIPUP_ROUNDS)} {incr round} {
+    set left [route_violations $tag]
+    puts "eco: $tag round $round starts with $left routing violations"
+    if {$left == 0} {
+      break
+    }
+    set names [violation_nets $tag]
+    set taken 0
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    puts "eco: $tag round $round takes up the wires of $taken of [llength $names] nets named at violations"
+    if {$taken == 0} {
+      break
+    }
+    route_with_retries $tag $arguments $known
+  }
+  set_thread_count 4
+  if {![design_is_routed]} {
+    utl::error FLW 971 "eco: $tag left unrouted nets"
+  }
+  puts "eco: $tag left [route_violations $tag] routing violations"
+}
+
+# Run the detailed router, and again where it stops with DRT-1231
+proc route_with_retries {tag arguments known} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     if {![catch {detailed_route {*}$arguments} message]} {
-      break
+      return
     }
     if {![string match *DRT-1231* $message] || $attempt == 4} {
       error $message
@@ -177,10 +219,43 @@ proc route_changed {tag} {
       close $channel
     }
   }
-  set_thread_count 4
-  if {![design_is_routed]} {
-    utl::error FLW 971 "eco: $tag left unrouted nets"
+}
+
+# Return the violations that a route left, from its report
+proc route_violations {tag} {
+  set channel [open [route_report $tag]]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Return the nets named at a route's violations
+# Sources are written as net:NAME beside inst:, iterm:, bterm: and
+# obstruction entries, which are left.
+proc violation_nets {tag} {
+  set channel [open [route_report $tag]]
+  set names {}
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
   }
+  close $channel
+  return [lsort -unique $names]
+}
+
+# Return a route's violation report, which must exist
+proc route_report {tag} {
+  set report $::env(REPORTS_DIR)/5_2_route_${tag}_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 975 "eco: $report is missing"
+  }
+  return $report
 }
 
 # Extract a routed database in a session of its own
@@ -489,8 +564,23 @@ set changed [destroy_changed_wires $before]
 puts "eco: $changed nets to route after repair"
 global_route -end_incremental
 global_connect
-if {$changed > 0 || [info exists ::env(ECO_REROUTE)]} {
+# Route again where the first route left violations
+# The top's revision kept 216 of them and four opens around its new cells
+# when repair changed no net, since no route followed.
+# A resumed stage starts from the last route of the run before it.
+set last patch
+set repair_report $::env(REPORTS_DIR)/5_2_route_repair_drc.rpt
+if {$resume && [file exists $repair_report] && [file mtime $repair_report] >= [file mtime $::env(REPORTS_DIR)/5_2_route_patch_drc.rpt]} {
+  set last repair
+}
+set left [route_violations $last]
+if {$changed > 0 || $left > 0 || [info exists ::env(ECO_REROUTE)]} {
   route_changed repair
+  set last repair
+}
+set left [route_violations $last]
+if {$left > 0} {
+  utl::error FLW 976 "eco: the $last route left $left routing violations"
 }
 orfs_write_db $results/5_2_route.odb
 file copy -force $results/$::env(ECO_BASE_SDC) $results/5_1_grt.sdc
