@@ -278,3 +278,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0 (router)
      - not measured
+   * - ``make signoff`` of ``73b45fa`` from a clean clone, Release 1.1 candidate, not a release (``signoff_candidate_run.rst``)
+     - 6_final, full sign-off and own checks; ``eco-checks`` without a result
+     - +21.7 (top), +23.4 (top revision 1)
+     - 0
+     - +5.06 (top, FF), +4.9 (top revision 1, FF); flat -6.8 (SS) and -1.7 (FF), a fault of the check
+     - not measured
+     - 216 router violations and 4 opens in the top's revision 1
+     - not measured
