@@ -79,8 +79,8 @@ Revision 1: the two functional changes are specified, reviewed (eight findings, 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- Release 1.1 has not been run. The commits since 1.0 read the constraints again on the extracted wires before the last repair and in the final report (`runs/constraints_after_routing.rst`), write the partition's and the top's views with derated, slew-indexed checks and hold them to flat timing (`make check-views`, `runs/view_timing.rst`), aim the top's last repair at 15 ps instead of 35 (`runs/top_repair_margin.rst`), write the hand-off SDCs from the final databases and read every hand-off folder back (`runs/handoff_readback.rst`), and add a partition bench that kills mutant 30. Each was tried on copies of the release 1.0 build, and none has been through one `make signoff` run.
-- `make check-views` fails at the partition's outputs: clock-to-output is up to 5.2 ps optimistic in setup at SS and about 9 ps in hold at FF, against its bound of 2.0 ps (`signoff/pending`). Every input is within 3.3 ps, against up to 52.8 ps for the views of release 1.0. The top's own view is still up to 30.1 ps optimistic at its chain inputs, and its comparison has not yet been seen to pass on any view. `make signoff` fails on this check until both are fixed.
+- Release 1.1 has not been released. One `make signoff` of commit `73b45fa` ran as its candidate (`runs/signoff_candidate_run.rst`): the partition gave SIGNOFF PASS in both revisions and the top's base SIGNOFF OPEN on `ir` alone, but the top's revision 1 gave SIGNOFF FAIL on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The commits after it fix the flat check's choice of reference register (`runs/flat_timing.rst`), place the partition's and the top's output buffers at their pins, write the fast view's clock-to-output arcs on the early side with the pins' capacitance ranges, correct the engine comparison of the top's view (`runs/view_timing.rst`), and route the ECO again until no violation is left. The flat check's fix and the partition's view check were seen to pass on builds of their own; the top's boundary change and the ECO's routing rounds have not been through a run yet.
+- `make check-views` passes at the partition on a rebuild with its output buffers at the pins (SS +1.2/-1.0 ps, FF +0.7/-1.4 ps), but fails on the top's own view at both corners (SS up to 53.8 ps optimistic at `scan_out[29]`, FF up to 11.9 ps at `scan_out[37]`, `signoff/pending`). The output side is the long wire from the top's port buffers, which the top's boundary change addresses; the optimism of the chain inputs at SS (up to 26.4 ps) and the offsets of the `clk_rpt` inputs have not been traced. `make signoff` fails on this check until it passes.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
