@@ -164,7 +164,7 @@ The last repair of each level runs on the extracted wires, with the source const
      - none
      - flat timing only
 
-The partition has no port budget that binds, and its own repair read sign-off's setup within 0.1 ps, so it keeps 10 ps of setup and 7 ps of hold. The top aims 10 + 2.5 + 2 ps, rounded to 15 ps of setup, and 5 ps of hold, since its hold paths end at its own registers and sign-off has read them within 0.1 ps. Flat setup may then lie up to 2 ps under sign-off's, which leaves at least +8 ps. The views of this commit still miss the view check's bound at some output pins (``signoff/pending``), and the margin was therefore tried on the release base with them: sign-off's reading of the repaired top gave +13.8 ps of setup, flat setup +11.2 ps and flat hold at FF +7.1 ps (run record *Top repair margin*). Before the views were written with derated, slew-indexed checks and the constraints were read again after routing, the top aimed 35 ps high to cover a view that was 17 ps optimistic at the chain inputs of ``u_sketch_l3`` and a reference register that the flow kept from the tree.
+The partition has no port budget that binds, and its own repair read sign-off's setup within 0.1 ps, so it keeps 10 ps of setup and 7 ps of hold. The top aims 10 + 2.5 + 2 ps, rounded to 15 ps of setup, and 5 ps of hold, since its hold paths end at its own registers and sign-off has read them within 0.1 ps. Flat setup may then lie up to 2 ps under sign-off's, which leaves at least +8 ps. The partition's views passed the view check's bounds only once its output buffers stood at its pins, after this margin was chosen, and the margin was tried on the release base with the views of that time: sign-off's reading of the repaired top gave +13.8 ps of setup, flat setup +11.2 ps and flat hold at FF +7.1 ps (run record *Top repair margin*). Before the views were written with derated, slew-indexed checks and the constraints were read again after routing, the top aimed 35 ps high to cover a view that was 17 ps optimistic at the chain inputs of ``u_sketch_l3`` and a reference register that the flow kept from the tree.
 
 Size and number of rows
 -----------------------
