@@ -357,6 +357,28 @@ dict for {name time} $times {
     $name $time [expr {$latest - $time}] [[$driver getMaster] getName]]
 }
 
+# Buffer the report clock at its pin
+# The pin lies about 110 um from the tree's root and the memories, and a
+# chip's driver at the pin then drives that wire. The top's timing view is
+# timed from an ideal edge at the pin and cannot see that driver's share, which
+# put every clk_rpt arc of the view about 20 ps off the flat design at SS.
+# clk_core has its entry buffer at its pin already.
+set rpt_port [$block findBTerm clk_rpt]
+set rpt_port_net [$rpt_port getNet]
+set rpt_loads [net_loads $rpt_port_net]
+lassign [centre [$rpt_port getBBox]] rpt_x rpt_y
+set core [$block getCoreArea]
+set rpt_x [expr {min(max($rpt_x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 3.0)}]
+set rpt_y [expr {min(max($rpt_y, [$core yMin] / double($dbu) + 0.5), [$core yMax] / double($dbu) - 1.0)}]
+set rpt_entry_net [add_buffer clk_rpt_entry BUFx12f_ASAP7_75t_L $rpt_x $rpt_y $rpt_port_net]
+foreach iterm $rpt_loads {
+  $iterm disconnect
+  $iterm connect $rpt_entry_net
+}
+global_connect
+estimate_parasitics -placement
+puts [format "clock trunk: clk_rpt entry buffer at %.2f %.2f drives %d loads" $rpt_x $rpt_y [llength $rpt_loads]]
+
 # Collect the ungated tree buffers of each clock as taps
 # A memory is never clocked from a gated net, since its reads and writes
 # don't follow the gates' enables.
@@ -376,11 +398,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach clock {clk_core clk_rpt} {
-  set port [$block findBTerm $clock]
-  lassign [centre [$port getBBox]] x y
-  dict lappend taps $clock [list [$port getNet] 0.0 [expr {$x * $dbu}] [expr {$y * $dbu}]]
-}
+set port [$block findBTerm clk_core]
+lassign [centre [$port getBBox]] x y
+dict lappend taps clk_core [list [$port getNet] 0.0 [expr {$x * $dbu}] [expr {$y * $dbu}]]
+lassign [[$block findInst clk_rpt_entry] getLocation] x y
+dict lappend taps clk_rpt [list $rpt_entry_net [arrival clk_rpt_entry/Y slow] $x $y]
 dict for {clock list} $taps {
   puts "clock trunk: [llength $list] taps on $clock"
 }
@@ -392,7 +414,7 @@ dict for {clock list} $taps {
 # predicted arrival is nearest the target, at 25 ps for the buffer and 0.7 ps/um
 # of wire. The register tree is delayed after this, and the memories with it.
 set lead_ps $::env(PRE_MEMORY_CLOCK_LEAD_PS)
-set report_roots [net_loads [[$block findBTerm clk_rpt] getNet]]
+set report_roots [net_loads $rpt_entry_net]
 set count 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst pin_name clock
@@ -445,8 +467,8 @@ puts [format "clock trunk: top registers at %.1f ps (slow) for a target of %.1f 
 
 # Delay the report clock's registers behind its memories
 # Its pin is next to the FIFO, so no tap of its own tree is early enough for
-# the memories' write side. They hang on the pin's net, and the registers
-# follow them by the planned lead.
+# the memories' write side. They hang on the entry buffer's net, and the
+# registers follow them by the planned lead.
 set memory_time [tcl::mathfunc::max {*}[lmap pin [dict get $memory_pins clk_rpt] {arrival $pin slow}]]
 set report_pads 0
 for {set pass 0} {$pass < 20} {incr pass} {

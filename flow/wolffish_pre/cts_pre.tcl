@@ -29,13 +29,17 @@ if {[llength $::partition_clock_pins] != 4} {
   error "cts_pre: expected four partition clock pins on clk_core"
 }
 
-# Place the output buffers at their pins
-# The placer leaves a port's last buffer near the logic that feeds it; the
-# top's view check found the wire from buffer to port up to 149 um long
-# (3802 ohm). That wire lies inside the top's timing view, which sees the
-# chip's load only at the buffer. At the pin, the long wire comes before the
-# buffer and is timed and repaired inside the engine. A port driven by
-# anything but one buffer is listed and left.
+# Place the port buffers at their pins
+# The placer leaves a port's buffer near the logic that it drives or that
+# feeds it; the top's view check found the wire from buffer to output port up
+# to 149 um long (3802 ohm), and up to 24.7 fF of wire between an input port
+# and its buffer (scan_in[17]). Either wire lies inside the top's timing view,
+# which is timed from an ideal edge at an input and sees the chip's load only
+# at an output's buffer, so neither the chip's driver nor its load is seen
+# through that wire's resistance. At the pin, the long wire lies between the
+# buffer and the logic, and is timed and repaired inside the engine. A port
+# whose net has anything but one buffer on its far side is listed and left.
+# The clock ports are buffered by the clock trunk.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -43,20 +47,21 @@ set moved {}
 set left {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  set direction [$bterm getIoType]
+  if {$direction ni {INPUT OUTPUT} || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk_core clk_rpt}} {
     continue
   }
-  set drivers {}
+  set buffers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
+    if {[$iterm isOutputSignal] == ($direction eq "OUTPUT")} {
+      lappend buffers [$iterm getInst]
     }
   }
-  if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+  if {[llength $buffers] != 1 || ![string match BUF* [[[lindex $buffers 0] getMaster] getName]]} {
     lappend left [$bterm getName]
     continue
   }
-  set buffer [lindex $drivers 0]
+  set buffer [lindex $buffers 0]
   set pin [$bterm getBBox]
   set master [$buffer getMaster]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -76,7 +81,7 @@ foreach entry $moved {
     abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2)) / double($dbu)}]
   set farthest [expr {max($farthest, $distance)}]
 }
-puts [format "cts_pre: placed %d output buffers at their pins, the farthest %.1f um from its pin" [llength $moved] $farthest]
+puts [format "cts_pre: placed %d port buffers at their pins, the farthest %.1f um from its pin" [llength $moved] $farthest]
 if {[llength $left]} {
-  puts "cts_pre: [llength $left] outputs not driven by one buffer, left in place: [lsort -dictionary $left]"
+  puts "cts_pre: [llength $left] ports without one buffer on the far side, left in place: [lsort -dictionary $left]"
 }
