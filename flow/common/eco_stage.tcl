@@ -152,7 +152,9 @@ proc route_changed {tag} {
   # keep-outs) and four opens around its new cells after one route. The
   # router does not go back to a finished route by itself, so each round takes
   # up the wires of every net named at a violation, and the router joins them
-  # again on their global routes.
+  # again on their global routes. In the partition's revision of the run of
+  # commit 88e4042, three such rounds each ended at the same 385 violations as
+  # the route before them, so the flow asks for one (ECO_RIPUP_ROUNDS).
   for {set round 1} {$round <= $::env(ECO_RIPUP_ROUNDS)} {incr round} {
     set left [route_violations $tag]
     puts "eco: $tag round $round starts with $left routing violations"
