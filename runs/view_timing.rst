@@ -226,3 +226,52 @@ The top's views were then written with the new writer from the top of the ``73b4
      - up to -7.9
 
 The top has the fault that the partition had. Its ports are driven across up to 149 um of wire by their last buffer (``scan_out[37]``, ``wire3272``), and the writer found up to 3,802 ohm from a driver to a pin. The wire term then overshoots at SS (``scan_out[37]`` -10.5 ps) and, added to the early side as well, makes the fast view's arcs too long (+11.9 ps). The same placement of the port buffers at the top's pins is the next change, and it needs a rebuild of the top. The optimism of the chain inputs at SS and the offsets of the ``clk_rpt`` inputs have not been traced.
+
+Port buffers and the report clock at the top's pins
+---------------------------------------------------
+
+In the ``make signoff`` run of commit ``88e4042`` (run record *Release 1.1 second candidate run*) the top's output buffers stood at their pins (107 placed, the farthest 2.5 um from its pin, wires from driver to pin up to 138 ohm against 3,802 before), and the top's view still failed: SS up to 27.4 ps optimistic at ``scan_in[17]`` and 20.8 ps pessimistic at ``scan_en``, FF up to 8.5 ps optimistic at ``scan_en`` and 8.4 ps pessimistic at ``scan_in[17]``. A session of the view's own kind on that top (ideal edges at the pins, the SDC without its driving cell) gave the cause:
+
+* ``scan_in[17]`` drove 24.7 fF of wire before its first buffer, which an ideal edge at the pin turned into a 106 ps edge 35.2 ps later. The chip's driver, here the SDC's ``BUFx4``, drives that wire through its own resistance, which the view cannot hold: a Liberty input has one capacitance and a table on the pin's slew.
+* ``clk_rpt`` drove 16.2 fF of wire to its first buffer, 110 um away, and to the two memory taps, with a 92 ps edge at the first buffer. Every ``clk_rpt`` arc of the view was about 20 ps off the flat design at SS and 7.5 ps at FF, in the direction of a later clock in the flat design: ``rpt_data`` pessimistic at SS and optimistic at FF, ``rpt_ready`` and ``scan_out[71]`` optimistic at SS by 24 ps.
+
+Commit ``f39fc89`` therefore places every input's buffer at its pin as well (``flow/wolffish_pre/cts_pre.tcl``) and gives ``clk_rpt`` an entry buffer at its pin, which drives the tree's root and the memory taps (``flow/wolffish_pre/clock_trunk.tcl``), as ``clk_core`` has had. The top was rebuilt from the placement of that run, on its partition, in a build of its own (folder ``dev3``): 361 port buffers at their pins, the farthest 2.5 um away, with ``desc_data[84]`` left, whose net has more than one load. The flow's last repair ended at setup +17.5 ps and hold +5.6 ps (FF), against +14.1 and +6.5 ps in the run. Its views were written and ``make check-views-top-SS`` and ``-FF`` run on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's view against the engine, ps
+     - Run of ``88e4042``
+     - Port buffers and ``clk_rpt`` entry at the pins
+   * - SS, most optimistic (bound 2.0)
+     - +27.4 (``scan_in[17]``)
+     - +5.9 (``scan_out[67]``)
+   * - SS, most pessimistic (bound 5.0)
+     - -20.8 (``scan_en``)
+     - -3.2 (``desc_data[94]``)
+   * - FF, most optimistic
+     - +8.5 (``scan_en``)
+     - +2.6 (``scan_mode``)
+   * - FF, most pessimistic
+     - -8.4 (``scan_in[17]``)
+     - -2.3 (``scan_out[31]``)
+   * - Verdict
+     - FAIL
+     - FAIL, 222 figures at SS and 380 at FF above 2.0 ps of optimism
+
+What remains is an offset by direction, the same at every port of a kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - FF
+   * - Inputs (``desc_data``, ``rpt_data``, test and reset inputs)
+     - -1.9 to -3.2
+     - +2.2 to +2.6
+   * - Outputs (``res_data``, ``scan_out``, ready outputs)
+     - +3.3 to +5.9
+     - -0.9 to -2.3
+
+Both signs say that the flat design clocks its registers 2 to 3 ps later than the view at either corner, and the outputs at SS up to 3 ps more. The check read an output's table at the clock port's early slew at SS, which is the slew for a capture clock; an output's arc follows the launching clock, on the session's own side, and the check now reads that (``flow/common/check_views.tcl``). On the same views, with that reading, the outputs moved by about 0.6 ps: SS +5.3 ps at ``scan_out[67]`` at worst, FF -2.5 ps at ``scan_out[31]``, and the check still fails at both corners with the same counts. The offset of 2 to 3 ps at the clock ports has not been traced. The top has not been through a full run with these changes, and its revision 1 has not been built with them.

@@ -431,9 +431,13 @@ if {$session eq "engine"} {
   dict for {pin direction} $arc_pins {
     set port [get_ports $pin]
     set figures [engine_figures $port $direction]
+    # A check at an input reads the capture clock, which is early for setup
+    # and late for hold; a clock-to-output arc reads the launching clock, on
+    # the session's own side.
+    set clock_side [expr {$direction eq "input" ? [dict get {max min min max} $side] : $side}]
     set clock_slews {}
     foreach clock [all_clocks] {
-      dict set clock_slews [get_name $clock] [get_property [lindex [get_property $clock sources] 0] slew_[dict get {max min min max} $side]]
+      dict set clock_slews [get_name $clock] [get_property [lindex [get_property $clock sources] 0] slew_$clock_side]
     }
     foreach arc [dict get $view_pins $pin arcs] {
       set type [dict get $arc type]

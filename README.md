@@ -79,8 +79,9 @@ Revision 1: the two functional changes are specified, reviewed (eight findings, 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- Release 1.1 has not been released. One `make signoff` of commit `73b45fa` ran as its candidate (`runs/signoff_candidate_run.rst`): the partition gave SIGNOFF PASS in both revisions and the top's base SIGNOFF OPEN on `ir` alone, but the top's revision 1 gave SIGNOFF FAIL on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The commits after it fix the flat check's choice of reference register (`runs/flat_timing.rst`), place the partition's and the top's output buffers at their pins, write the fast view's clock-to-output arcs on the early side with the pins' capacitance ranges, correct the engine comparison of the top's view (`runs/view_timing.rst`), and route the ECO again until no violation is left. The flat check's fix and the partition's view check were seen to pass on builds of their own; the top's boundary change and the ECO's routing rounds have not been through a run yet.
-- `make check-views` passes at the partition on a rebuild with its output buffers at the pins (SS +1.2/-1.0 ps, FF +0.7/-1.4 ps), but fails on the top's own view at both corners (SS up to 53.8 ps optimistic at `scan_out[29]`, FF up to 11.9 ps at `scan_out[37]`, `signoff/pending`). The output side is the long wire from the top's port buffers, which the top's boundary change addresses; the optimism of the chain inputs at SS (up to 26.4 ps) and the offsets of the `clk_rpt` inputs have not been traced. `make signoff` fails on this check until it passes.
+- Release 1.1 has not been released. Two `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear.
+- `make check-views` fails on the top's own view. With the top's port buffers and an entry buffer of `clk_rpt` at their pins (commit `f39fc89`, tried on a rebuild of the top, `runs/view_timing.rst`), the view is within 5.9 ps optimistic and 3.2 ps pessimistic at SS and 2.6 and 2.3 ps at FF, against 27.4 and 20.8 ps before, but still above the bound of 2.0 ps of optimism, by an offset of 2 to 3 ps at every port of a direction (`signoff/pending`). `make signoff` fails on this check until it passes.
+- The partition's revision 1 does not route clean on the partition with its output buffers at its pins: the ECO route stays at 385 violations, most of them between x 110 and 140 um and y 0 and 30 um, where nearly all the partition's pins, their buffers and the revision's new registers lie. The stage stops with an error where a route leaves violations, so `make signoff` fails at `eco-partition` until this is fixed.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
