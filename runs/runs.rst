@@ -286,3 +286,19 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 216 router violations and 4 opens in the top's revision 1
      - not measured
+   * - ``make signoff`` of ``88e4042`` from a clean clone, second Release 1.1 candidate, stopped in revision 1 (``signoff_candidate2_run.rst``)
+     - 6_final and sign-off of both base levels, own checks up to ``check-views``
+     - +18.6 (partition), +14.8 (top), flat +14.5
+     - 0
+     - +7.1 (partition, FF), +6.4 (top, FF), flat +13.2 (SS) and +6.4 (FF)
+     - not measured
+     - 0 in the base; 385 left by the partition's ECO route
+     - not measured
+   * - top rebuilt from that run's placement with its port buffers and ``clk_rpt`` entry at the pins (``view_timing.rst``)
+     - 6_final, flow's final repair and view check
+     - +17.5 (flow)
+     - 0
+     - +5.6 (flow, FF)
+     - 0
+     - 0 (router)
+     - not measured

@@ -33,12 +33,12 @@ Steps
      - SIGNOFF OPEN on ``ir`` alone
    * - ``checks``, the base's own checks
      - 08:14
-     - CHECKS_MINUTES
-     - CHECKS_RESULT
+     - stopped at 09:18
+     - FAIL on ``check-views`` (top); the checks after it were stopped
    * - ``eco-partition``, revision 1 of the partition
      - 05:46
-     - 
-     - ECO_PARTITION_RESULT
+     - stopped at 09:18
+     - the patch route left 385 violations (below)
    * - ``eco-top``, ``eco-signoff-partition``, ``eco-signoff-top``, ``eco-checks``, ``make handoff``
      - 
      - 
@@ -65,6 +65,7 @@ The base's own checks
 
    check-four-state: PASS
    scan shift: pre_sketch, 16 chains, 5265 bits compared, 0 failed
+   scan shift: wolffish_pre, 72 chains, 24326 bits compared, 0 failed
    flat: clk_core budgets count from u_score.e1_score[57]$_DFF_P_/CLK
    flat: SS setup WNS +14.5 ps, TNS 0.0 ps, 0 failing endpoints
    flat: SS hold WNS +13.2 ps, TNS 0.0 ps, 0 failing endpoints
@@ -99,16 +100,18 @@ The partition's views pass the view check at both corners, on the views of this 
      - FAIL
      - pass
 
-TOP_VIEWS
+The top's view, written by the step from the run's top, failed at both corners: SS 27.4 ps optimistic at ``scan_in[17]`` and 20.8 ps pessimistic at ``scan_en``, FF 8.5 ps optimistic at ``scan_en`` and 8.4 ps pessimistic at ``scan_in[17]``. The long wires before the top's input buffers and before the first buffer of ``clk_rpt`` were found to be the cause, and the change that followed and its figures are in run record *Partition view against flat timing*, section "Port buffers and the report clock at the top's pins".
 
 Revision 1 of the partition
 ---------------------------
 
 The ECO stage's first route of the patch stopped once with DRT-1231 on an untouched net (``gen_row[3].u_row/_0665_``), as in every earlier build, and routed again. That route went from 1,587 violations to 385 in six iterations and stayed at 385 for the rest of its iterations. Each of the three rounds that followed took up the wires of 276 of the 278 nets named at the violations and routed again, and each ended at the same 385. The report of the route (``5_2_route_patch_drc.rpt``) holds 160 metal spacing violations, 124 shorts, 78 end-of-line keep-outs, 18 end-of-line spacings and a few others; 89 of them name ``VDD`` or ``VSS``, and most lie between x 110 and 140 um and y 0 and 30 um. Nearly every pin of the partition is on its south edge between x 100 and 160 um, and this run's partition is the first whose output buffers stand at those pins, in the rows where the revision's new registers of ``u_regs`` and ``u_centre`` are also placed. The cause is taken to be the crowding of that corner; it was not traced further. With three rounds the stage takes about four routes longer than before, so the flow now asks for one round (``ECO_RIPUP_ROUNDS``), and the stage stops with an error if the last route still has violations.
 
-ECO_PARTITION_END
+After the third round the stage went on to its repair, which changed 250 nets, and routed again. The run was stopped at 09:18, before that route ended, to land the work. With no partition revision, ``eco-top``, both sign-off steps of revision 1, ``eco-checks`` and ``make handoff`` were not reached.
 
 Not run
 -------
 
-TO_FILL
+* Revision 1 of both levels, its sign-off and its own checks, and ``make handoff``.
+* The own checks of the base after ``check-views``: the IR sum, the clock figures, the floorplan checks and the Vt count, which were running when the run was stopped.
+* A full run with the top's input buffers and ``clk_rpt`` entry at its pins (commit ``f39fc89``), which was tried on a rebuild of the top only.
