@@ -107,7 +107,7 @@ Revision 1 of the partition
 
 The ECO stage's first route of the patch stopped once with DRT-1231 on an untouched net (``gen_row[3].u_row/_0665_``), as in every earlier build, and routed again. That route went from 1,587 violations to 385 in six iterations and stayed at 385 for the rest of its iterations. Each of the three rounds that followed took up the wires of 276 of the 278 nets named at the violations and routed again, and each ended at the same 385. The report of the route (``5_2_route_patch_drc.rpt``) holds 160 metal spacing violations, 124 shorts, 78 end-of-line keep-outs, 18 end-of-line spacings and a few others; 89 of them name ``VDD`` or ``VSS``, and most lie between x 110 and 140 um and y 0 and 30 um. Nearly every pin of the partition is on its south edge between x 100 and 160 um, and this run's partition is the first whose output buffers stand at those pins, in the rows where the revision's new registers of ``u_regs`` and ``u_centre`` are also placed. The cause is taken to be the crowding of that corner; it was not traced further. With three rounds the stage takes about four routes longer than before, so the flow now asks for one round (``ECO_RIPUP_ROUNDS``), and the stage stops with an error if the last route still has violations.
 
-After the third round the stage went on to its repair, which changed 250 nets, and routed again. The run was stopped at 09:18, before that route ended, to land the work. With no partition revision, ``eco-top``, both sign-off steps of revision 1, ``eco-checks`` and ``make handoff`` were not reached.
+After the third round the stage went on to its repair, which changed 250 nets, and routed again. The run was stopped at 09:18, before that route ended. With no partition revision, ``eco-top``, both sign-off steps of revision 1, ``eco-checks`` and ``make handoff`` were not reached.
 
 Not run
 -------
