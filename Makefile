@@ -55,12 +55,63 @@ proof-lane-swap:
 	@echo "proof-lane-swap: pass, mutant 6 equals the lane swap and both bad inputs gave a counterexample"
 
 # Continuous integration
-ci: ci-signoff ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state test-four-state-bad \
-  check-model-revision test-model-revision-bad
+# Three groups run side by side, each one target at a time into its own log,
+# because each group's steps share a build folder and must run in order. The
+# logs are printed whole once every group has ended.
+CI_LOGS = $(PRE_ROOT)/build/ci/logs
+CI_GROUPS = signoff rev1 flow
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 $(addprefix ci-group-,$(CI_GROUPS)); \
+	status=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "==== ci: $$group log"; \
+	  cat $(CI_LOGS)/$$group.log; \
+	done; \
+	for group in $(CI_GROUPS); do \
+	  result=$$(cat $(CI_LOGS)/$$group.status 2>/dev/null || echo "not run"); \
+	  echo "ci: $$group $$result"; \
+	  [ "$$result" = pass ] || status=1; \
+	done; \
+	echo "ci: $$(( ($$(date +%s) - start) / 60 )) min"; \
+	if [ $$status -eq 0 ]; then echo "ci: every group passed"; else echo "ci: FAIL, a group failed"; fi; \
+	exit $$status
+
+# Run one group into its log and record pass or fail
+# $(1) group, $(2) make targets in order
+define CI_GROUP
+	@echo "ci: $(1) started at $$(date -u +%H:%M:%S)"
+	@start=$$(date +%s); \
+	if $(MAKE) -j1 --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+	echo $$result > $(CI_LOGS)/$(1).status; \
+	echo "ci: $(1) $$result after $$(( ($$(date +%s) - start) / 60 )) min"
+endef
+
+.PHONY: $(addprefix ci-group-,$(CI_GROUPS)) ci-signoff-rev1
+
+ci-group-signoff:
+	$(call CI_GROUP,signoff,ci-signoff)
+
+ci-group-rev1:
+	$(call CI_GROUP,rev1,eco-tree ci-signoff-rev1 eco-check-four-state)
+
+ci-group-flow:
+	$(call CI_GROUP,flow,ci-place ci-early ci-early-top test-check-floorplan test-count-vt check-four-state \
+	  test-four-state-bad check-model-revision test-model-revision-bad)
 
 ci-signoff:
 	signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/pre_sketch
 	signoff run signoff/wolffish_pre.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/wolffish_pre
+
+# Revision 1 from the patched tree, with the base's checks
+ci-signoff-rev1:
+	signoff run signoff/pre_sketch_rev1.toml -D revision=$(ECO_REVISION) --only lock,design,bench,coverage,mutants \
+	  -j 4 --out build/ci/pre_sketch_$(ECO_REVISION)
+	signoff run signoff/wolffish_pre_rev1.toml -D revision=$(ECO_REVISION) --only lock,design,bench,coverage,mutants \
+	  -j 4 --out build/ci/wolffish_pre_$(ECO_REVISION)
 
 ci-early:
 	signoff run signoff/pre_sketch.toml --early $(PRE_BUILD)/results/asap7/pre_sketch/ci/3_3_place_gp.odb \

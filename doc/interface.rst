@@ -77,7 +77,7 @@ Ports of wolffish_pre
      - 
      - Scan chain ends
 
-A transfer takes place on a rising edge at which both valid and ready are high. ``desc_data`` and ``rpt_data`` must be stable while valid is high and ready is low. Both ready outputs come straight from registers.
+A transfer takes place on a rising edge at which both valid and ready are high. A sender may lower valid before the transfer takes place. ``desc_data`` and ``rpt_data`` must be stable while valid is high and ready is low. Both ready outputs come straight from registers.
 
 Descriptors
 -----------
@@ -129,7 +129,7 @@ Reports
    * - 63:0
      - ``key``, as in a lookup
 
-A report produces no result. Reports wait in a 128-entry FIFO until the core issues them. ``rpt_ready`` is low while the FIFO is full, during a reset of either domain and until the flush that follows it has completed (see Resets).
+A report produces no result. Reports wait in a 128-entry FIFO until the core issues them. The FIFO holds at most 128 reports that the core has not issued, the one in its head register included. ``rpt_ready`` is low while the FIFO is full, during a reset of either domain and until the flush that follows it has completed (see Resets). When the core issues a report from a full FIFO, ``rpt_ready`` rises within four ``clk_rpt`` edges after the edge of that slot.
 
 Results
 -------
@@ -238,7 +238,7 @@ Sweep
 
 Every counter is halved (rounded down) once per sweep period. Software sets the period in ``clk_core`` cycles. The sweep takes effect, for every operation, at the slot of its first step: from then on, lookups and reports see every counter halved, although the hardware halves one word of 128 per step in idle slots (about 850 cycles per sweep at the full descriptor rate). To give that view, every operation carries the sweep's progress, and while a sweep is under way a counter whose word has not been swept yet is halved on reading, and a report writes max(counter, min(2U, 65535)) to it. When the sweep has passed, that counter holds the value that an instant sweep would give, except that a report of U above 32,767 to a not yet swept counter leaves 32,767 there.
 
-A period that elapses while a sweep is under way or waiting is counted as an overrun, and one sweep waits to start when the current one ends. A period of 0 stops the period counter. Writing either half of the period restarts the count from zero.
+A sweep is under way from the slot of its first step through the slot of its last step. A period that elapses while a sweep is under way or waiting is counted as an overrun, and one sweep waits to start when the current one ends. A period of 0 stops the period counter. Writing either half of the period restarts the count from zero. A write issued in slot *w* restarts the count at edge *w* + 1, so a period *P* elapses first at edge *w* + 1 + *P* and then every *P* edges. An elapse at edge *e* shows in ``STATUS`` bit 1 from a read in slot *e*, in ``STAT_OVERRUNS`` from a read in slot *e* + 1, and the sweep can take its first step in slot *e* + 1 at the earliest.
 
 Issue and ordering
 ------------------
@@ -276,16 +276,16 @@ The slot order is the engine's order. Every operation sees the effect of every o
      - The new seed or entry is used
    * - Any operation
      - Statistics read
-     - The count includes every event in earlier slots
+     - The count includes every event in earlier slots and none of the read's own slot
 
 A read of a memory word at the same clock edge at which that word is written returns the old word. The pipeline relies on this, so the memory models assert it.
 
-Reports are issued at the earliest idle slot that the spacing allows once they reach the FIFO head. A report accepted at a ``clk_rpt`` edge while the FIFO is otherwise empty can be issued no earlier than the third ``clk_core`` edge after it and no later than the eighth, given idle slots. The order of a report and a descriptor is therefore decided at issue, not at the ports.
+Reports are issued at the earliest idle slot that the spacing allows once they reach the FIFO head. A report behind another reaches the head when that one is issued, so without descriptors a backlog is issued one report every four slots. A report accepted at a ``clk_rpt`` edge while the FIFO is otherwise empty can be issued no earlier than the third ``clk_core`` edge after it and no later than the eighth, given idle slots. The order of a report and a descriptor is therefore decided at issue, not at the ports.
 
 Register map
 ------------
 
-Configuration addresses are 12 bits wide. Every register returns 16 bits on a read. A write carries 64 bits of data, of which registers other than tenant entries use bits 15:0.
+Configuration addresses are 12 bits wide. Every register returns 16 bits on a read. A write carries 64 bits of data, of which registers other than tenant entries use bits 15:0. A write to a register marked R is ignored and answered with a configuration write word.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ Configuration addresses are 12 bits wide. Every register returns 16 bits on a re
      - ``STATUS``
      - R
      - 0
-     - Bit 0 sweep under way, bit 1 sweep waiting, bits 15:8 FIFO occupancy seen by the core
+     - Bit 0 sweep under way, bit 1 sweep waiting (a period has elapsed and its sweep has not taken its first step), bits 15:8 FIFO occupancy seen by the core
    * - ``402``, ``403``
      - ``SWEEP_PERIOD``
      - RW
@@ -344,7 +344,7 @@ Configuration addresses are 12 bits wide. Every register returns 16 bits on a re
      - ``STAT_CONFIG``
      - R
      - 0
-     - Configuration accesses issued to mapped addresses
+     - Configuration reads and writes that are not answered with an error word
    * - ``800`` to ``BFF``
      - ``LEVEL``
      - RW
@@ -405,7 +405,7 @@ Other partition addresses read 0 and ignore writes.
 Clear walks
 -----------
 
-A write of 1 to ``CONTROL`` bit 0 starts a clear walk. If the write is issued in slot *w*, ``desc_ready`` falls at edge *w*, one edge after the write was accepted. The walk starts in slot *w* + 1. Only a descriptor accepted at edge *w* is issued ahead of it, in slot *w* + 1, and the walk then starts in slot *w* + 2. Slot *w* + 1 never takes a report or a sweep step. The walk writes zeros to words 0 to 127 of every row of every level in 128 consecutive slots, in which nothing else is issued, and ``desc_ready`` rises after the last step. Reports wait in the FIFO, and a sweep under way resumes after the walk where it stopped.
+A write of 1 to ``CONTROL`` bit 0 starts a clear walk. If the write is issued in slot *w*, ``desc_ready`` falls at edge *w*, one edge after the write was accepted. The walk starts in slot *w* + 1. Only a descriptor accepted at edge *w* is issued ahead of it, in slot *w* + 1, and the walk then starts in slot *w* + 2. A ``CONTROL`` write accepted at edge *w* restarts the walk, so one walk runs from slot *w* + 2. Slot *w* + 1 never takes a report or a sweep step. The walk writes zeros to words 0 to 127 of every row of every level in 128 consecutive slots, in which nothing else is issued, and ``desc_ready`` rises after the last step. Reports wait in the FIFO, and a sweep under way resumes after the walk where it stopped.
 
 After a core reset an init walk clears the sketch in the same way and every tenant entry, in 256 slots, and ``desc_ready`` stays low until it ends.
 
@@ -417,8 +417,8 @@ Each reset input is asynchronous and is synchronized in its own clock domain, so
 A core reset alone (``rst_core_n`` low) proceeds as follows:
 
 1. ``desc_ready`` falls within four ``clk_core`` edges after ``rst_core_n`` falls, and ``rpt_ready`` falls within four ``clk_rpt`` edges after that.
-2. Eight ``clk_core`` cycles after ``desc_ready`` fell, the core logic is reset. Operations in flight are dropped with their results, so ``res_valid`` stays low until the next descriptor's result. Every register takes its reset value, the statistics restart from zero, and every report still in the FIFO is dropped.
-3. After ``rst_core_n`` rises, the init walk runs and ``desc_ready`` rises within 300 ``clk_core`` cycles. The FIFO is flushed, after which ``rpt_ready`` rises.
+2. The core logic is reset at the eighth ``clk_core`` edge after the edge at which ``desc_ready`` fell. Results due before that edge are delivered, and later ones are dropped with their operations, so ``res_valid`` then stays low until the next descriptor's result. Every register takes its reset value, the statistics restart from zero, and every report still in the FIFO is dropped.
+3. After ``rst_core_n`` rises, the init walk runs and ``desc_ready`` rises within 300 ``clk_core`` cycles. The FIFO is flushed during the init walk, so ``rpt_ready`` rises before ``desc_ready``.
 
 A report domain reset alone (``rst_rpt_n`` low) proceeds as follows:
 

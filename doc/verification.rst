@@ -187,8 +187,8 @@ Runs
      - Each row of each level written and read alone (16 cases), and for each of them a report followed by lookups in each of the next seven slots and a second report four to six slots after a first. Pairs of keys that differ in one bit, for every key bit of IPv4 and IPv6 keys and for the IPv6 flag, each looked up at all four levels, so every level's mask is checked at every bit. Collisions on one counter, word or register at slot distances 1 to 7, each with one row of one level isolated: report then lookup, report then report (4 to 7, on one key and on keys sharing one row), lookup then report, report then statistics read, seed write then report and lookup, tenant write then lookup, report then sweep step with all eight lanes of the word checked (DR-6), sweep step then report and sweep step then lookup (distance 6 is the same-edge read of DR-5), two reports on one counter with the sweep step of its word one to three slots after the first, for each row of each level a sweep step followed by lookups in each of the next seven slots, a report during the sweep to a key with swept and unswept rows (100 in every row and a report of 20 must read 70, and the exception at 40,000 plus 20,000 must read 32,767), clear step then report (1 to 7) and report then clear step (3 to 7). For each row of each level, a key and a second key on its counter that differs in every other bit the level keeps, and an IPv4 key with an IPv6 key on its counter. Then, at levels 0 to 2 in turn and with every row read alone: reports during a sweep that double an unswept counter (values ``1555`` and ``0AAA``), reports and lookups of one word in the six slots before its sweep step with all 32 counters of the word checked after it (16 cases, see below), a word swept right after six other steps with all 32 counters checked, sweep step then report at distances 1 to 7 for every row, and reports of 40,000 to the last swept and the first unswept word. Last, with the sweep stopped at word 96, each row of level 3 in turn is placed on word 95 and on word 96, with the key's other rows on swept words, and takes a report of 40,000. The key must read 40,000 on the swept side and 32,767 on the unswept side, during the sweep and after it (see Known survivors).
      - 15,600
    * - ``config``
-     - DR-2 and the register map: reset values of every register, tenant entries written through each field address, a tenant write followed in the next slot by a lookup of another tenant and then of the same tenant, scoring with random weights and thresholds at all levels, ``SWEEP_PERIOD`` halves, read-only and reserved registers, every partition register of every level including ``address[7]`` aliases, unmapped addresses and kind ``11``, reserved descriptor bits, statistics reads while counting, sweeps back to back for 2,200 idle slots with a period of 100 cycles (16 sweeps and 21 overruns counted), and the holding register with ``STAT_LOOKUPS`` carried past 65,535.
-     - 69,200
+     - DR-2 and the register map: reset values of every register, tenant entries written through each field address, a tenant write followed in the next slot by a lookup of another tenant and then of the same tenant, scoring with random weights and thresholds at all levels, ``SWEEP_PERIOD`` halves, read-only and reserved registers, every partition register of every level including ``address[7]`` aliases, unmapped addresses and kind ``11``, reserved descriptor bits, statistics reads while counting, sweeps back to back for 2,200 idle slots with a period of 100 cycles (16 sweeps and 21 overruns counted), the holding register with ``STAT_LOOKUPS`` carried past 65,535, and the restart of the period count by a write of ``SWEEP_PERIOD`` in the slot before an elapse. A period of 8 is set to 0 in that slot, and ``STATUS`` must then read 0 in the next three slots, no sweep may be counted and a key of 60,000 must keep its value. Then, for each period from 8 to 13, 5,000 is written in the slot before elapse *k* (2 to 4), while the first sweep is under way. ``STAT_OVERRUNS`` must rise by *k* - 2, and ``STAT_SWEEPS`` by 1 for *k* = 2 and by 2 otherwise.
+     - 72,100
    * - ``clear``
      - DR-7. A key counted high, a clear walk, and two reports to that key in the first slot after the walk and four slots later, with its four rows on words 127 to 124, so each row's report follows its clear step by 1 to 4 slots. A second key on the other lanes of those words must read 0. A sweep under way across a clear walk resumes where it stopped. A core reset, the init walk, a report accepted as soon as ``rpt_ready`` rises, and the reset values after it.
      - 1,200
@@ -334,21 +334,21 @@ Where the specification is not exact
      - Not checked after a sweep has ended, where it could read 0 or 128
    * - "FIFO occupancy seen by the core" (``STATUS``)
      - Reports accepted at least eight edges earlier, less the reports issued in earlier slots. Not checked while a report is three to seven edges old.
-   * - "Writing either half of the period restarts the count from zero" (Sweep)
-     - The cycle at which the period elapses is not predicted. Directed runs poll ``STATUS``, and ``dr1`` allows the first step of each sweep from two cycles before to 60 cycles after the nominal end of the period.
+   * - "A write issued in slot *w* restarts the count at edge *w* + 1" (Sweep)
+     - ``config`` checks the restart by a write in the slot before an elapse, with the counts read after it. Elsewhere the cycle at which the period elapses is not predicted. Directed runs poll ``STATUS``, and ``dr1`` allows the first step of each sweep from two cycles before to 60 cycles after the nominal end of the period.
    * - "desc_ready rises after the last step" (Clear walks)
      - ``desc_ready`` is low from the edge of the ``CONTROL`` write's slot to the edge of the last step, and high again within 16 cycles
-   * - "Eight clk_core cycles after desc_ready fell, the core logic is reset" (Resets)
+   * - "The core logic is reset at the eighth clk_core edge after the edge at which desc_ready fell" (Resets)
      - A result due up to six cycles after ``desc_ready`` fell must appear, one due 7 to 10 cycles after may appear, and a later one must not
-   * - "The FIFO is flushed, after which rpt_ready rises" (core reset)
-     - No bound is given. The bench allows 400 ``clk_rpt`` cycles after ``rst_core_n`` rises.
+   * - "The FIFO is flushed during the init walk, so rpt_ready rises before desc_ready" (core reset)
+     - The bench allows 400 ``clk_rpt`` cycles after ``rst_core_n`` rises and does not check the order against ``desc_ready``.
    * - "Reports wait in a 128-entry FIFO"
      - The FIFO accepts exactly 128 reports while none is issued, and ``STATUS`` then reads 128
    * - "rpt_ready rises within 24 clk_rpt cycles" (report domain reset)
      - ``rpt_ready`` also stays low for the first three ``clk_rpt`` edges after ``rst_rpt_n`` rises, because the flush handshake must cross a two-flop synchronizer in each direction before it can rise
    * - "Hold a reset low for at least four cycles of its own clock" (Resets)
      - Core reset pulses of 2 and 3 cycles are driven too and checked against the same outcome, because the Murphi model of the FIFO needs only two cycles, in which the first synchronizer flop takes the reset
-   * - "Eight clk_core cycles after desc_ready fell, the core logic is reset" (Resets)
+   * - "The core logic is reset at the eighth clk_core edge after the edge at which desc_ready fell" (Resets)
      - How long the core logic stays in reset is not stated. The bench holds ``rpt_ready`` low only up to the ninth edge after ``desc_ready`` fell, and ``desc_ready`` low for the 256 slots of the init walk after that.
    * - "A period that elapses while a sweep is under way or waiting is counted as an overrun"
      - With every slot idle and a period of 100 cycles, sweeps run back to back, so 2,200 slots give 15 to 17 completed sweeps and 19 to 22 overruns

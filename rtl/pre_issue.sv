@@ -151,7 +151,9 @@ module pre_issue (
   // Count the sweep period
   // The count runs from 1 to the period, so a period elapses exactly that
   // many cycles after a restart. A period of zero holds the count.
-  assign period_elapsed = (period_cycle == sweep_period);
+  // A write of the period in this slot restarts the count at the next edge,
+  // so the old count does not elapse at that edge.
+  assign period_elapsed = (period_cycle == sweep_period) & ~period_restart;
 
   always_ff @(posedge clk) begin
     if (reset) begin

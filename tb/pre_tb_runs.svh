@@ -1126,6 +1126,9 @@
     config_read(ADDR_STAT_LOOKUPS);
     config_read(ADDR_STAT_CONFIG + 1);
     ready_required = 0;
+    drain();
+
+    sweep_period_cases();
   endtask
 
   // Run 5: DR-7 and clear walks
@@ -1612,6 +1615,94 @@
       flush_case($sformatf("report reset at offset %0d, read pointer at 126", offset), offset, 4, -1, -1, 0);
     end
     flush_watch = 0;
+  endtask
+
+  // Restart of the sweep period count by a write in the slot before an elapse
+  task sweep_period_cases();
+    bit [63:0] key;
+    int multiple;
+    int sweeps;
+    int sweeps_added;
+    int overruns_added;
+
+    // Count a key high, so that a sweep shows in its estimate
+    phase("set-up: one key counted to 60,000");
+    key = 64'h20010DB8_00770001;
+    push_report(1, key, 16'd60000);
+    settle_reports();
+    probe(1, key);
+
+    // Stop a period of 8 in the slot before its first elapse
+    phase("period 8, then 0 written in the slot before the period elapses");
+    ready_required = 1;
+    config_write(ADDR_PERIOD_LOW, 8);
+    repeat (7) idle(SLOT_ANY);
+    config_write(ADDR_PERIOD_LOW, 0);
+    repeat (3) config_read(ADDR_STATUS);
+    ready_required = 0;
+    repeat (400) idle(SLOT_ANY);
+    config_read(ADDR_STAT_SWEEPS);
+    config_read(ADDR_STATUS);
+    probe(1, key);
+
+    // Restart each period in the slot before its last elapse
+    // The elapses after the first fall inside the first sweep. The model does
+    // not count period cycles, so the counts are read in the format mode before
+    // and after each case, and their increase is checked here.
+    for (int period = 8; period <= 13; period++) begin
+      multiple = 2 + period % 3;
+      phase($sformatf("period %0d, 5,000 written in the slot before elapse %0d", period, multiple));
+      check_mode = MODE_FORMAT;
+      capture_next = CAPTURE_USER + 43;
+      config_read(ADDR_STAT_SWEEPS);
+      capture_next = CAPTURE_USER + 44;
+      config_read(ADDR_STAT_OVERRUNS);
+      ready_required = 1;
+      config_write(ADDR_PERIOD_LOW, 64'(period));
+      repeat (multiple * period - 1) idle(SLOT_ANY);
+      config_write(ADDR_PERIOD_LOW, 5000);
+      ready_required = 0;
+
+      // Let both sweeps end, then stop the count
+      repeat (300) idle(SLOT_ANY);
+      config_write(ADDR_PERIOD_LOW, 0);
+      capture_next = CAPTURE_USER + 40;
+      config_read(ADDR_STAT_SWEEPS);
+      capture_next = CAPTURE_USER + 41;
+      config_read(ADDR_STAT_OVERRUNS);
+      capture_next = CAPTURE_USER + 42;
+      config_read(ADDR_STATUS);
+      drain();
+
+      // Compare the increase of each count
+      sweeps_added = int'(captured[CAPTURE_USER + 40][15:0]) - int'(captured[CAPTURE_USER + 43][15:0]);
+      overruns_added = int'(captured[CAPTURE_USER + 41][15:0]) - int'(captured[CAPTURE_USER + 44][15:0]);
+      if (sweeps_added != ((multiple == 2) ? 1 : 2))
+        fail($sformatf("period %0d restarted before elapse %0d: STAT_SWEEPS rose by %0d, expected %0d", period, multiple,
+                       sweeps_added, (multiple == 2) ? 1 : 2));
+      if (overruns_added != multiple - 2)
+        fail($sformatf("period %0d restarted before elapse %0d: STAT_OVERRUNS rose by %0d, expected %0d", period, multiple,
+                       overruns_added, multiple - 2));
+      if (captured[CAPTURE_USER + 42][1:0] != 0)
+        fail($sformatf("STATUS reads %h after the period was set to 0", captured[CAPTURE_USER + 42][15:0]));
+
+      // Take the counts over and halve the counters once per sweep
+      sweeps = int'(captured[CAPTURE_USER + 40][15:0]) - int'(live.stat[STAT_SWEEPS]);
+      for (int number = 0; number < sweeps && number < 16; number++)
+        foreach (live.counter[counter_level, counter_row, place])
+          live.counter[counter_level][counter_row][place] = live.counter[counter_level][counter_row][place] >> 1;
+      live.stat[STAT_SWEEPS] = 32'(captured[CAPTURE_USER + 40][15:0]);
+      live.stat[STAT_OVERRUNS] = 32'(captured[CAPTURE_USER + 41][15:0]);
+      live.sweep_active = 0;
+      live.sweep_waiting = 0;
+      live.sweeps_seen += sweeps;
+      check_mode = MODE_STRICT;
+      config_read(ADDR_STAT_SWEEPS);
+      config_read(ADDR_STAT_OVERRUNS);
+      config_read(ADDR_STATUS);
+      probe(1, key);
+    end
+    phase($sformatf("%0d sweeps and %0d overruns counted", live.stat[STAT_SWEEPS], live.stat[STAT_OVERRUNS]));
   endtask
 
   // Run selection
