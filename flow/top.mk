@@ -129,7 +129,10 @@ wolffish_pre-route:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) wolffish_pre-eco-route
 
 # Repair slew, setup and hold on the extracted wires, route the changed nets, fill
+# Repair sizes cells only, since its buffers on the long scan feed-throughs
+# were timed on estimated wires (ECO_SIZE_ONLY in eco_repair.tcl).
 wolffish_pre-eco-route: WOLFFISH_PRE_NUM_CORES = 8
+wolffish_pre-eco-route: export ECO_SIZE_ONLY = 1
 wolffish_pre-eco-route:
 	test -f $(WOLFFISH_PRE_RESULTS)/5_2_route_drt.odb
 	$(WOLFFISH_PRE_FLOW) run RUN_SCRIPT=$(WOLFFISH_PRE_SCRIPTS)/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco

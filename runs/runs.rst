@@ -302,3 +302,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - 0
      - 0 (router)
      - not measured
+   * - Partition and top built step by step with the sweep period change, not a ``make signoff`` run (``sweep_period_build.rst``)
+     - 6_final and sign-off of both base levels, the partition's revision 1 through its ECO route
+     - +18.6 (partition); top -19.8 after its route, +16.3 after the sizing repair
+     - -38.6 (top, before the sizing repair)
+     - +7.1 (partition, FF), +8.4 (top, FF, after the sizing repair)
+     - not measured
+     - 0 in both levels; 0 in the partition's ECO patch route, which had stopped at 385
+     - not measured

@@ -117,11 +117,25 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 global_route -start_incremental
+# ECO_SIZE_ONLY keeps repair to sizing and Vt swaps, and lets repair_design
+# mend only what breaks a limit. At the top, the buffers that both add were
+# timed on estimated wires 37 ps better than their extracted wires on the
+# long scan feed-throughs, and the route ended at -20.8 ps. Sizing leaves the
+# extracted wires in place.
+set size_only [expr {[info exists ::env(ECO_SIZE_ONLY)] && $::env(ECO_SIZE_ONLY)}]
 if {[dict get $before_figures violations] > 0} {
-  repair_design_helper
+  if {$size_only} {
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+  } else {
+    repair_design_helper
+  }
 }
 est::set_parasitics_src detailed_routing
-repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
+if {$size_only} {
+  repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffering -skip_gate_cloning
+} else {
+  repair_timing_helper -setup_margin $setup_margin -hold_margin $hold_margin
+}
 
 # Legalize the new and resized cells alone
 # Every cell that repair left as it was is locked, so that no routed cell
