@@ -60,7 +60,17 @@ The repair on the extracted wires did not mend the paths. It adds 14 buffers for
      - +16.3 ps (``u_sketch_l2/scan_in[8]``), hold +8.4 ps at FF, no slew or capacitance violation, the router left 0 violations
      - yes, and the flow now repairs the top so (``ECO_SIZE_ONLY`` in ``flow/top.mk``)
 
-The sizing keeps every extracted wire, so the repair's own estimate (+16.8 ps) and the extracted result (+16.3 ps) agree. The last trial is what ``wolffish_pre-eco-route`` now runs. TOP_TIMING
+The sizing keeps every extracted wire, so the repair's own estimate (+16.8 ps) and the extracted result (+16.3 ps) agree. The last trial is what ``wolffish_pre-eco-route`` now runs.
+
+On that database, finished and streamed, sign-off's timing items pass (``signoff run --only slack,electrical``):
+
+::
+
+   PASS  slack        36 of 36 items passed, 109 s
+   PASS  electrical   13 of 13 items passed, 109 s
+   figures: period_ns=1 setup_slack_ns=0.016213 hold_slack_ns=0.008301
+
+A full sign-off run of it was not finished.
 
 The sign-off of the first route (above) ran every item: all passed except ``slack`` and ``electrical`` (the two misses above) and ``ir``, whose two ``tool:`` rows were run again and gave the same model and figures as before (3.17% and 2.67%, ``signoff/pending``). The top's revision 1, its sign-off and the own checks were not run.
 
