@@ -70,7 +70,7 @@ On that database, finished and streamed, sign-off's timing items pass (``signoff
    PASS  electrical   13 of 13 items passed, 109 s
    figures: period_ns=1 setup_slack_ns=0.016213 hold_slack_ns=0.008301
 
-A full sign-off run of it was not finished.
+A full sign-off run of it was started at 22:47 and stopped unfinished at 23:18: 23 items had passed (among them ``slack``, ``electrical``, ``routing``, ``lvs``, ``gatesim``, ``crossings``, ``bench`` and ``coverage``), ``ir`` was open on its two ``tool:`` rows as before, and ``drc`` and ``mutants`` had not ended. It gave no verdict.
 
 The sign-off of the first route (above) ran every item: all passed except ``slack`` and ``electrical`` (the two misses above) and ``ir``, whose two ``tool:`` rows were run again and gave the same model and figures as before (3.17% and 2.67%, ``signoff/pending``). The top's revision 1, its sign-off and the own checks were not run.
 
@@ -86,7 +86,7 @@ The ECO stage's route had stopped at 385 violations in the run of ``88e4042``, m
    [INFO DRT-0199]   Number of violations = 0.
    eco: patch round 1 starts with 0 routing violations
 
-ECO_PARTITION_REST
+The stage then repaired to its margins and routed the changed nets again, with the rules cleared as well. The rest of the partition's revision (its second repair round, fill, GDS and views) had not ended when this record was written, and the top's revision 1 was not started.
 
 Not run
 -------

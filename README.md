@@ -81,7 +81,7 @@ Open:
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
 - Release 1.1 has not been released. Two `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear.
 - `make check-views` fails on the top's own view. With the top's port buffers and an entry buffer of `clk_rpt` at their pins (commit `f39fc89`, tried on a rebuild of the top, `runs/view_timing.rst`), the view is within 5.9 ps optimistic and 3.2 ps pessimistic at SS and 2.6 and 2.3 ps at FF, against 27.4 and 20.8 ps before, but still above the bound of 2.0 ps of optimism, by an offset of 2 to 3 ps at every port of a direction (`signoff/pending`). `make signoff` fails on this check until it passes.
-- The top's base, built with the sweep period change (`runs/sweep_period_build.rst`), missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net, and its sign-off gave SIGNOFF FAIL on `slack` and `electrical`. The repair on the extracted wires had timed its buffers on these long wires by estimate. It now sizes cells only at the top (`ECO_SIZE_ONLY`), which on that build gave +16.3 ps of setup, +8.4 ps of hold and no limit violation after routing, and sign-off's `slack` and `electrical` items pass on it (setup +16.2 ps, hold +8.3 ps). A full sign-off of the top with it has not been finished, and the top's revision 1 has not been built with the change.
+- The top's base, built with the sweep period change (`runs/sweep_period_build.rst`), missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net, and its sign-off gave SIGNOFF FAIL on `slack` and `electrical`. The repair on the extracted wires had timed its buffers on these long wires by estimate. It now sizes cells only at the top (`ECO_SIZE_ONLY`), which on that build gave +16.3 ps of setup, +8.4 ps of hold and no limit violation after routing, and sign-off's `slack` and `electrical` items pass on it (setup +16.2 ps, hold +8.3 ps). A full sign-off run of that top was stopped before `drc` and `mutants` ended, with every other item passed but `ir` (tool rows), so it has no verdict, and the top's revision 1 has not been built with the change.
 - The partition's revision 1 routes clean again (`runs/sweep_period_build.rst`): the ECO stage now clears the clock tree's non-default rules while it routes, and its patch route went from 1,587 violations to 0, where it had stopped at 385.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
