@@ -12,7 +12,7 @@ VIEWS_TOP_LIB_SS ?= $(WOLFFISH_PRE_VIEWS)/wolffish_pre_slow.lib
 VIEWS_TOP_LIB_FF ?= $(WOLFFISH_PRE_VIEWS)/wolffish_pre_fast.lib
 
 .PHONY: check-views check-views-partition-SS check-views-partition-FF check-views-top-SS check-views-top-FF \
-  test-check-views-bad
+  test-check-views-bad test-check-views-top-bad
 
 # $(1) level, $(2) session, $(3) corner, $(4) view, $(5) report folder
 views_check = VIEWS_LEVEL=$(1) VIEWS_SESSION=$(2) VIEWS_CORNER=$(3) VIEWS_LIB=$(4) VIEWS_REPORT_DIR=$(5) \
@@ -38,11 +38,18 @@ check-views-partition-SS check-views-partition-FF: check-views-partition-%: $(ca
 
 # The top's view against the flat engine
 # make signoff writes no view of the top, so a missing one is written first.
+# The drive session finds the slews that the SDC's driving cells give at the
+# inputs, and the engine session times from ideal edges of those slews, as a
+# chip's timer times the view behind its own drivers.
 VIEWS_TOP_WRITE ?= wolffish_pre-handoff-views
 check-views-top-SS check-views-top-FF: check-views-top-%: $(call flat_libs,SS) $(call flat_libs,FF)
 	test -s $(VIEWS_TOP_LIB_$*) || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(VIEWS_TOP_WRITE)
 	mkdir -p $(VIEWS_BUILD)/wolffish_pre
-	@echo "check-views: wolffish_pre $*, log in $(VIEWS_BUILD)/wolffish_pre/engine_$*.log"
+	rm -f $(VIEWS_BUILD)/wolffish_pre/drive_$*.txt
+	@echo "check-views: wolffish_pre $*, drive session, log in $(VIEWS_BUILD)/wolffish_pre/drive_$*.log"
+	@set -o pipefail; $(call views_check,wolffish_pre,drive,$*,$(VIEWS_TOP_LIB_$*),$(VIEWS_BUILD)/wolffish_pre) \
+	  2>&1 | tee $(VIEWS_BUILD)/wolffish_pre/drive_$*.log | grep --line-buffered '^views: \|Error'
+	@echo "check-views: wolffish_pre $*, engine session, log in $(VIEWS_BUILD)/wolffish_pre/engine_$*.log"
 	@set -o pipefail; $(call views_check,wolffish_pre,engine,$*,$(VIEWS_TOP_LIB_$*),$(VIEWS_BUILD)/wolffish_pre) \
 	  2>&1 | tee $(VIEWS_BUILD)/wolffish_pre/engine_$*.log | grep --line-buffered '^views: \|Error'
 
@@ -76,4 +83,25 @@ test-check-views-bad:
 	  echo "test-check-views-bad: pass, the view with an ideal edge and no derate on its checks was refused for its optimism"; \
 	else \
 	  echo "test-check-views-bad: FAIL, the bad view was not refused for its own reason"; exit 1; \
+	fi
+
+# The check must refuse a top view whose setup checks promise 3 ps too much
+# The case lowers every setup table of the top's slow view by 3 ps
+# (tests/cases/views_top_early_setup), which the engine must find at the
+# inputs, beyond the bound of 2.0 ps.
+VIEWS_TOP_BAD = $(VIEWS_BUILD)/tests/top_early_setup
+test-check-views-top-bad:
+	test -s $(VIEWS_TOP_LIB_SS) || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(VIEWS_TOP_WRITE)
+	mkdir -p $(VIEWS_TOP_BAD)
+	python3 $(FLAT_ROOT)/tests/cases/views_top_early_setup/shift_setup.py $(VIEWS_TOP_LIB_SS) $(VIEWS_TOP_BAD)/wolffish_pre_slow.lib
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views-top-SS \
+	  VIEWS_BUILD=$(VIEWS_TOP_BAD) VIEWS_TOP_LIB_SS=$(VIEWS_TOP_BAD)/wolffish_pre_slow.lib > $(VIEWS_TOP_BAD)/check.log 2>&1; \
+	  echo "check-views exit $$?" >> $(VIEWS_TOP_BAD)/check.log
+	grep "^views: .*FAIL\|^views: .*pass\|check-views exit" $(VIEWS_TOP_BAD)/check.log
+	if grep -q "^views: FAIL, [0-9]* figures where the view is optimistic by more than $(VIEWS_OPTIMISM_PS) ps, worst [a-z_]*\[*[0-9]*\]* \(rise\|fall\)" $(VIEWS_TOP_BAD)/check.log && \
+	   ! grep -q "^views: FAIL, .*\(missing\|not read\|no figure\|only in\|no setup path\|given for\)" $(VIEWS_TOP_BAD)/check.log && \
+	   ! grep -q "check-views exit 0" $(VIEWS_TOP_BAD)/check.log; then \
+	  echo "test-check-views-top-bad: pass, the view with setup checks 3 ps short was refused for its optimism"; \
+	else \
+	  echo "test-check-views-top-bad: FAIL, the bad view was not refused for its own reason"; exit 1; \
 	fi

@@ -27,6 +27,9 @@ if {$session ne "view"} {
 if {$session eq "flat"} {
   dict set inputs view_figures $report_dir/view_$corner.txt
 }
+if {$session eq "engine"} {
+  dict set inputs drive_slews $report_dir/drive_$corner.txt
+}
 dict for {role path} $inputs {
   if {[file readable $path]} {
     puts "views: $role $path"
@@ -269,10 +272,18 @@ proc ::source {args} {
 # flow's setting that frees them must not leak into the partition's two
 # sessions. The top's view is written with the scan ports free, so that it
 # holds the arcs of both modes, and the engine is timed the same way.
-if {$session eq "engine"} {
+if {$session in {engine drive}} {
   set ::env(SCAN_PORTS_FREE) 1
 } else {
   unset -nocomplain ::env(SCAN_PORTS_FREE)
+}
+# The top's view counts every arc from its pins, and the chip's timer adds
+# the delay of the driver into the pin. The engine session therefore leaves
+# out the SDC's driving cells, as the view was written, and drives each
+# input with an ideal edge of the slews that the drive session, with the
+# driving cells, found at the port.
+if {$session eq "engine"} {
+  set ::timing_view 1
 }
 set ::clock_tree_built 1
 set_cmd_units -time ps -capacitance fF
@@ -286,6 +297,43 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
   lassign [split $key ,] clock name
   dict set references $clock $name
   puts "views: $clock budgets count from $name"
+}
+
+# Hand the slews at the input ports to the engine session
+set slew_keys {slew_max_rise slew_max_fall slew_min_rise slew_min_fall}
+if {$session eq "drive"} {
+  set out [open $report_dir/drive_$corner.txt w]
+  set count 0
+  foreach port [all_inputs] {
+    puts $out [list [get_full_name $port] {*}[lmap key $slew_keys { get_property $port $key }]]
+    incr count
+  }
+  close $out
+  puts "views: wrote the slews of $count inputs with the SDC's driving cells to $report_dir/drive_$corner.txt"
+  exit [expr {$failures ? 1 : 0}]
+}
+if {$session eq "engine"} {
+  set file [open [dict get $inputs drive_slews]]
+  set driven 0
+  while {[gets $file line] >= 0} {
+    lassign $line name max_rise max_fall min_rise min_fall
+    set port [get_ports -quiet $name]
+    if {$port eq "" || [llength $line] != 5} {
+      fail "drive slews: '$line' is not read"
+      continue
+    }
+    set_input_transition -max -rise $max_rise $port
+    set_input_transition -max -fall $max_fall $port
+    set_input_transition -min -rise $min_rise $port
+    set_input_transition -min -fall $min_fall $port
+    incr driven
+  }
+  close $file
+  if {$driven != [llength [all_inputs]]} {
+    fail "drive slews given for $driven of [llength [all_inputs]] inputs"
+    exit 1
+  }
+  puts "views: $driven inputs driven by ideal edges at the driving cells' slews"
 }
 
 # Return the worst slack through a pin, or "" without a path
@@ -369,7 +417,7 @@ proc clock_port_arrival {clock} {
 # Return the figures of a port in the flat engine
 # An input gives each check's margin as write_timing_model would take it,
 # from the pin to every register it reaches, and an output the delay from
-# its clock pin, both with the SDC's derates and the slews of its drivers.
+# its clock pin, both with the SDC's derates and ideal edges at the pins.
 # Keys are {check clock rf}, values ps.
 proc engine_figures {port direction} {
   set figures {}
@@ -393,8 +441,8 @@ proc engine_figures {port direction} {
         set value [expr {1e12 * ($::side eq "max" ? $data - $latency + $margin : $latency - $data + $margin)}]
       } else {
         # Count an output's delay from its clock's arrival at the clock port
-        # The port's arrival holds the launching edge and the delay of the
-        # SDC's driving cell, which lies outside the view.
+        # The port's arrival is the launching edge, since the session has no
+        # driving cell.
         set clock [get_property $path_end startpoint_clock]
         if {![catch {get_name $clock} clock_name]} {
           set clock $clock_name
@@ -437,7 +485,7 @@ if {$session eq "engine"} {
     set clock_side [expr {$direction eq "input" ? [dict get {max min min max} $side] : $side}]
     set clock_slews {}
     foreach clock [all_clocks] {
-      dict set clock_slews [get_name $clock] [get_property [lindex [get_property $clock sources] 0] slew_$clock_side]
+      dict set clock_slews [get_name $clock] [get_property [lindex [get_property $clock sources] 0] slew_${clock_side}_rise]
     }
     foreach arc [dict get $view_pins $pin arcs] {
       set type [dict get $arc type]
@@ -455,7 +503,7 @@ if {$session eq "engine"} {
           if {$arc_check ne $check} {
             continue
           }
-          set view [table_value $entry [get_property $port slew_$side] [dict get $clock_slews $clock] 0]
+          set view [table_value $entry [get_property $port slew_${side}_$rf] [dict get $clock_slews $clock] 0]
         } elseif {$type eq "rising_edge" && [regexp {^cell_(rise|fall)$} $table -> rf]} {
           set own [lindex [dict get $view_pins $pin capacitance] [expr {$side eq "max"}]]
           set view [expr {$derate * [table_value $entry 0 [dict get $clock_slews $clock] [expr {$own + $load}]]}]
