@@ -275,3 +275,46 @@ What remains is an offset by direction, the same at every port of a kind:
      - -0.9 to -2.3
 
 Both signs say that the flat design clocks its registers 2 to 3 ps later than the view at either corner, and the outputs at SS up to 3 ps more. The check read an output's table at the clock port's early slew at SS, which is the slew for a capture clock; an output's arc follows the launching clock, on the session's own side, and the check now reads that (``flow/common/check_views.tcl``). On the same views, with that reading, the outputs moved by about 0.6 ps: SS +5.3 ps at ``scan_out[67]`` at worst, FF -2.5 ps at ``scan_out[31]``, and the check still fails at both corners with the same counts. The offset of 2 to 3 ps at the clock ports has not been traced. The top has not been through a full run with these changes, and its revision 1 has not been built with them.
+
+The drivers' delay in the engine
+--------------------------------
+
+The offset was traced on the sized top of the sweep period build (run record *Sweep period change: bench, partition and top*), with that build's partition and the top's views written from it at SS and FF, in sessions of ``sta`` that print each step of one path and the arrivals that the check reads.
+
+In the flat engine the SDC drives every input port with a ``BUFx4``. OpenSTA keeps the port's own arrival at the clock edge and puts the driver's delay into the step from the port to its first load::
+
+   clk_core (in)              2.03 fF   17.83 ps   4.20   1004.20
+   clk_core_entry/A                     17.85 ps   0.00   1004.20
+
+Read through the path's interface, the arrival at ``clk_core`` was 0.0 ps at SS on both sides, so the check counted the driver's 4.2 ps (SS early) or 5.85 ps (SS late) into every clock latency and every output delay, and 1.7 ps into the data delay of ``desc_data[3]``. The view counts every arc from its pins, with an ideal edge there, and the chip's timer adds its own driver's delay into the view's pin. From ``clk_core_entry/Y`` on, the capture path of ``desc_data[3]`` was the same in a session with the view's kind of input (ideal edges, the partitions' views) and in the flat engine to within 0.5 ps. The driver's delay alone gives the offset's size and its sign at each corner and direction: inputs -2.8 ps at SS and +2.4 ps at FF, outputs +5.3 ps at SS and -2.5 ps at FF at ``res_data`` and ``scan_out``.
+
+The check was changed (``flow/common/check_views.tcl``, ``flow/checks_views.mk``). A drive session times the flat top with the SDC's driving cells and writes the slews that they give at each input, for each edge and side. The engine session then sources the SDC as the view was written, without driving cells, and sets those slews as ideal edges at the ports. Each table is read at the slew of the arc's own edge instead of the worse of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's view against the engine, ps
+     - Before
+     - Ideal edges at the drivers' slews
+   * - SS, most optimistic (bound 2.0)
+     - +5.3 (``scan_out[67]``)
+     - +1.0 (``scan_in[29]``)
+   * - SS, most pessimistic (bound 5.0)
+     - -3.2 (``desc_data[95]``)
+     - -2.8 (``scan_out[18]``)
+   * - FF, most optimistic
+     - +2.6 (``scan_mode``)
+     - +1.1 (``scan_out[18]``)
+   * - FF, most pessimistic
+     - -2.5 (``scan_out[31]``)
+     - -1.0 (``scan_in[25]``)
+   * - Verdict
+     - FAIL, 217 figures at SS and 380 at FF
+     - pass at both corners
+
+``make test-check-views-top-bad`` lowers every setup table of the top's slow view by 3 ps (``tests/cases/views_top_early_setup``) and expects the check to refuse it for its optimism. On the same build it did::
+
+   views: FAIL, 512 figures where the view is optimistic by more than 2.0 ps, worst scan_in[29] rise by 4.0 ps
+   test-check-views-top-bad: pass, the view with setup checks 3 ps short was refused for its optimism
+
+Not run in this section: the partition's two sessions, which this change does not touch, the typical corner, and the views of revision 1.
