@@ -141,7 +141,7 @@ A Liberty arc has one table, which the top reads for setup and for hold alike, w
 
 The top's load on an output reaches the partition's driver through the partition's wire from the driver to the pin. ``write_timing_model`` adds only the driver's own change with load, so the writer adds that wire's resistance, read from the SPEF, times the load. The output buffers are placed at their pins before the clock tree is built, so that this wire is short.
 
-The top's own view (``wolffish_pre_ss.lib`` and ``wolffish_pre_ff.lib`` of the hand-off) is held to the same bounds against the flat engine. There each check's margin and each clock-to-output delay of the view, taken at the slews that the SDC's driving cell gives and at the SDC's load of 4 fF, is compared with the same figure timed through the flat engine.
+The top's own view (``wolffish_pre_ss.lib`` and ``wolffish_pre_ff.lib`` of the hand-off) is held to the same bounds against the flat engine. There each check's margin and each clock-to-output delay of the view, taken at the slews that the SDC's driving cell gives and at the SDC's load of 4 fF, is compared with the same figure timed through the flat engine. The view counts from its pins and leaves the driver's delay to the chip's timer, so the engine is timed from ideal edges at its ports, of the slews that the driving cells give there, with the driving cells left out.
 
 Repair margins after routing
 ----------------------------
