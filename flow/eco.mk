@@ -62,6 +62,24 @@ ECO_PRE_STAGE = $(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(EC
   ECO_BASE_CHAINS=$(ECO_PRE_BUILD)/scan_chains.txt \
   $(ECO_PRE_ORFS) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_stage.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
+# Run an ECO stage, and again where the router stopped at a pin without an
+# access point (FLW-0977): the new session takes up the nets that the
+# stopped one kept in eco_no_access.txt before it routes. The stopped run's
+# log is kept beside the new one. $(1) stage command, $(2) its log
+define ECO_RUN_STAGE
+	for attempt in 1 2 3; do \
+	  if $(1); then break; fi; \
+	  if [ $$attempt -lt 3 ] && grep -q "FLW-0977" $(2); then \
+	    cp $(2) $(basename $(2))_stopped_$$attempt.log; \
+	    echo "eco: the stage stopped with DRT-1231 and runs again ($$attempt)"; \
+	  else \
+	    exit 1; \
+	  fi; \
+	done
+endef
+ECO_PRE_LOG = $(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(ECO_REVISION)/5_2_route_eco.log
+ECO_TOP_LOG = $(ECO_TOP_BUILD)/logs/asap7/wolffish_pre/$(ECO_REVISION)/5_2_route_eco.log
+
 pre_sketch-eco:
 	test -f $(ECO_PRE_BASE)/6_final.odb
 	test -f $(ECO_PRE_RESULTS)/1_synth.odb
@@ -76,7 +94,7 @@ pre_sketch-eco:
 	  --liberty $$($(ECO_PRE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
 	  --folder $(ECO_PRE_RESULTS)/patch --prefix $(ECO_REVISION) \
 	  --tcl $(ECO_PRE_RESULTS)/patch/patch.tcl --report $(ECO_PRE_RESULTS)/patch/patch.rpt
-	$(ECO_PRE_STAGE)
+	$(call ECO_RUN_STAGE,$(ECO_PRE_STAGE),$(ECO_PRE_LOG))
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
 # Repair and route once more from the repaired database
@@ -84,7 +102,7 @@ pre_sketch-eco:
 pre_sketch-eco-repair:
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 	cp $(ECO_PRE_RESULTS)/5_2_route.odb $(ECO_PRE_RESULTS)/5_2_route_patch.odb
-	ECO_RESUME=1 $(ECO_PRE_STAGE)
+	$(call ECO_RUN_STAGE,ECO_RESUME=1 $(ECO_PRE_STAGE),$(ECO_PRE_LOG))
 	test -f $(ECO_PRE_RESULTS)/5_2_route.odb
 
 # Fill, final report and GDS
@@ -184,13 +202,13 @@ wolffish_pre-eco:
 	  --liberty $$($(ECO_TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') \
 	  --folder $(ECO_TOP_RESULTS)/patch --prefix $(ECO_REVISION) \
 	  --tcl $(ECO_TOP_RESULTS)/patch/patch.tcl --report $(ECO_TOP_RESULTS)/patch/patch.rpt
-	$(ECO_TOP_STAGE)
+	$(call ECO_RUN_STAGE,$(ECO_TOP_STAGE),$(ECO_TOP_LOG))
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 
 wolffish_pre-eco-repair:
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 	cp $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_patch.odb
-	ECO_RESUME=1 $(ECO_TOP_STAGE)
+	$(call ECO_RUN_STAGE,ECO_RESUME=1 $(ECO_TOP_STAGE),$(ECO_TOP_LOG))
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb
 
 wolffish_pre-eco-final:

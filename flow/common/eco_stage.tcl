@@ -204,40 +204,41 @@ proc route_changed {tag} {
   puts "eco: $tag left [route_violations $tag] routing violations"
 }
 
-# Run the detailed router, and again where it stops with DRT-1231
+# Run the detailed router, and stop the stage where it stops with DRT-1231
+# The router stops at a pin without an access point after its iterations
+# are done. A second detailed_route in the same session then took those
+# wires as routed: in the partition's revision it went from 1,409 to 385
+# violations and stayed there, in the run of commit 88e4042 and again in
+# the run of b7d96f1, while a new session that took up the same net before
+# its first route ended at 0. The stage therefore keeps the nets at which
+# the router stopped in eco_no_access.txt and stops with FLW-0977, and
+# flow/eco.mk runs it again from its start, which takes them up at once.
 proc route_with_retries {tag arguments known} {
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 4} {
-      error $message
-    }
-    set channel [open $::env(ECO_LOG)]
-    set text [read $channel]
-    close $channel
-    # The stopped run can leave wires of the changed nets half written, and
-    # the top had three opens after a retry, so they all go again.
-    foreach name $::eco_changed_nets {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
-    foreach {match pin} $pins {
-      set split [string last / $pin]
-      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "eco: $tag attempt $attempt stopped at $pin, wires of [$net getName] taken up"
-      }
-      set channel [open $known a]
-      puts $channel [$net getName]
-      close $channel
-    }
+  if {![catch {detailed_route {*}$arguments} message]} {
+    return
   }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set channel [open $::env(ECO_LOG)]
+  set text [read $channel]
+  close $channel
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+  set nets {}
+  foreach {match pin} $pins {
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    lappend nets [$net getName]
+    set channel [open $known a]
+    puts $channel [$net getName]
+    close $channel
+    puts "eco: $tag stopped at $pin, [$net getName] kept in [file tail $known]"
+  }
+  if {![llength $nets]} {
+    error "eco: $tag stopped with DRT-1231 at no pin named in $::env(ECO_LOG)"
+  }
+  utl::error FLW 977 "eco: $tag stopped with DRT-1231, the stage runs again and takes up [join $nets {, }] before it routes"
 }
 
 # Return the violations that a route left, from its report
