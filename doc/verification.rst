@@ -518,7 +518,7 @@ The word is filled again before each case. The run checks 1,253 results in about
 Known survivors
 ~~~~~~~~~~~~~~~
 
-The partition keeps two survivors, and the top none.
+The partition keeps three survivors, and the top none.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +532,9 @@ The partition keeps two survivors, and the top none.
    * - 97 (control)
      - ``pre_sketch_centre.sv`` line 46: the reset of ``lookup_stage`` is lost
      - The stage only chooses the source of ``est_data``. Every core reset is followed by the init walk, in which ``desc_ready`` stays low for 256 slots and nothing gives a result word, and eight cycles after the reset the stage has shifted out what it held. The partition bench holds its reset for 12 cycles, which also shifts the stage out. The specification gives no shortest reset and no outcome for operations in flight at the partition's ports, so no test there was written.
+   * - 104 (control)
+     - ``pre_sketch_row.sv`` line 312, row 2: the reset of the history's shift is lost, so entries 1 to 5 keep shifting while entry 0 is held at ``KIND_NONE``
+     - While the reset is held, each cycle moves ``KIND_NONE`` one entry further, so after six cycles the history is empty, as the reset leaves it. The partition bench holds its reset for 12 cycles, and the init walk follows, so no output changes there; only a reset shorter than six cycles, for which the specification gives no outcome, could show it. It survived in the sign-off runs of the partition built at ``b26eeb3`` and ``f064895`` (run record *Release 1.1 third candidate run*), in the same draw as mutant 97; whether earlier draws held it was not looked up, and no test or proof was written for it.
 
 Mutant 30 (``pre_sketch_row.sv`` line 61, row 1, ``~newer_sets[position]`` inverted in the sweep step's forward) is caught by the partition bench (see Partition bench).
 
