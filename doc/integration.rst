@@ -265,4 +265,4 @@ Estimates and open items
 
 - Timing through the memories rests on their typical view with 10% derate, and their power on the requirements' estimates.
 - The top's ``ir`` check of the sign-off command is open as a fault of the command, and the project's sum of both levels stands in for it.
-- The partition's views are written with their checks under the 5% derate and indexed by data and clock slew, and ``make check-views`` holds each view to flat timing at every pin. Release 1.0's views were up to 52.8 ps optimistic at SS, because ``write_timing_model`` leaves the derates out of every check. The present views are within 3.3 ps at every input, but output pins are still up to 5.2 ps optimistic in setup at SS and 9.5 ps in hold at FF, above the check's bound of 2.0 ps (run record *Partition view against flat timing*). Time the output pins of the partitions flat if you rely on them near those margins.
+- The views of both levels are written with their checks under the 5% derate and indexed by data and clock slew, and ``make check-views`` holds each view to flat timing at every pin, within 2.0 ps of optimism and 5.0 ps of pessimism. In the third candidate run of Release 1.1 (commit ``b7d96f1``, run record *Release 1.1 third candidate run*) the partition's view was within +1.4 and -2.6 ps at SS and +1.2 and -1.7 ps at FF, and the top's own view within +1.0 and -2.8 ps at SS and +1.1 and -1.0 ps at FF. The top's view is compared from ideal edges at its ports, so your timer adds the delay of your driver into each pin. Release 1.0's views were up to 52.8 ps optimistic at SS, because ``write_timing_model`` leaves the derates out of every check; use views from a later release.

@@ -310,3 +310,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0 in both levels; 0 in the partition's ECO patch route, which had stopped at 385
      - not measured
+   * - ``make signoff`` of ``b7d96f1`` from a clean clone, third Release 1.1 candidate, stopped in the partition's revision 1 (``signoff_candidate3_run.rst``)
+     - 6_final, sign-off and own checks of both base levels
+     - +18.6 (partition), +16.2 (top), flat +16.2
+     - 0
+     - +7.1 (partition, FF), +8.3 (top, FF), flat +7.1 (FF)
+     - not measured
+     - 0 in the base; 385 left by the partition's ECO route in a second session route after DRT-1231
+     - not measured

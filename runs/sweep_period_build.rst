@@ -86,7 +86,7 @@ The ECO stage's route had stopped at 385 violations in the run of ``88e4042``, m
    [INFO DRT-0199]   Number of violations = 0.
    eco: patch round 1 starts with 0 routing violations
 
-The stage then repaired to its margins and routed the changed nets again, with the rules cleared as well. The rest of the partition's revision (its second repair round, fill, GDS and views) had not ended when this record was written, and the top's revision 1 was not started.
+The stage then repaired to its margins and routed the changed nets again, with the rules cleared as well. This session also took up ``gen_row[3].u_row/_0665_`` before its first route, because ``eco_no_access.txt`` of an earlier run in the same build named it, so its router never stopped with DRT-1231. In the clean-clone run of ``b7d96f1``, with the rules cleared, the router stopped there and its second route in the same session stayed at 385 again, so the clearing of the rules alone did not cure it (run record *Release 1.1 third candidate run*). The rest of the partition's revision (its second repair round, fill, GDS and views) had not ended when this record was written, and the top's revision 1 was not started.
 
 Not run
 -------

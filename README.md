@@ -60,7 +60,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | `make proof-lane-swap` | The proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped, on the mutants of CI's sign-off run, with its two bad inputs (`doc/verification.rst`) |
 | `make pre_sketch-place`, `pre_sketch-cts`, `-grt`, `-route`, `-eco-route`, `-final`, `-views` | The partition's stages, each from the saved database of the one before. `-route` ends with the repair on the extracted wires, which `-eco-route` runs again from the router's database. |
 | `make wolffish_pre-place`, `-cts`, `-grt`, `-route`, `-eco-route`, `-final` | The top's stages, on the partition's views. `-route` ends with the repair on the extracted wires to 15 ps of setup and 5 ps of hold, which `-eco-route` runs again from the router's database. |
-| `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-views`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure |
+| `make check-four-state`, `check-scan-shift-pre_sketch`, `check-scan-shift-wolffish_pre`, `check-flat-timing`, `check-views`, `check-ir-sum`, `wolffish_pre-clock` | The project's own checks of targets that `signoff` does not measure. `make test-check-views-bad` and `test-check-views-top-bad` give the view check its bad inputs. |
 | `make eco-checks` | The own checks of revision 1 (`ECO_REVISION`, default `rev1`): four-state simulation of the patched RTL, the ECO check of grid, clock leaves and chains with scan shift, flat timing at SS and FF, the IR sum of both revised levels from their sign-off folders, the SLVT share and the clock across the hierarchy, with the bad inputs of the ECO check, the IR feeds and the clock report |
 | `make check-model-revision` | The reference model in its revision 1 setting against the cases of the interface specification, section Revision 1 |
 
@@ -68,25 +68,24 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 
 ## RTL freeze
 
-The RTL is frozen at commit `32074cb`. An RTL change now needs a reason from a report, a review or a failing test. The one change since is in `pre_issue` at commit `bc6b226`: a write of `SWEEP_PERIOD` in the slot before the old count's elapse now stops that elapse, as the interface specification, section Sweep, requires. The `config` run checks it and fails on the RTL before the change. The top of both revisions must be built again with it, and Release 1.0's layout predates it. `doc/plan.rst` gives the outlines as built and how they follow from the 47% starting utilization.
+The RTL is frozen at commit `32074cb`. An RTL change now needs a reason from a report, a review or a failing test. The one change since is in `pre_issue` at commit `bc6b226`: a write of `SWEEP_PERIOD` in the slot before the old count's elapse now stops that elapse, as the interface specification, section Sweep, requires. The `config` run checks it and fails on the RTL before the change. Release 1.0's layout predates it. The base of both levels was built and judged with it in the third candidate run of Release 1.1 (`runs/signoff_candidate3_run.rst`); revision 1 of both levels has not yet been built with it. `doc/plan.rst` gives the outlines as built and how they follow from the 47% starting utilization.
 
 ## Closed and open
 
-Closed: the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels of the base routed to GDS with no router violation, DRC and LVS clean, the partition signed off (SIGNOFF PASS) and the top on every check but `ir`; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists; flat timing across the hierarchy; `make signoff` of both revisions in one run from a clean clone.
+Closed: the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels of the base routed to GDS with no router violation, DRC and LVS clean, the partition signed off (SIGNOFF PASS) and the top on every check but `ir`; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists; flat timing across the hierarchy; the timing views of both levels of the base within 2.0 ps of flat timing (`make check-views`, in the third candidate run); `make signoff` of both revisions in one run from a clean clone, at Release 1.0.
 
 Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed, `doc/design_review.rst`), modelled, and kept as patches in `eco/` that `make eco-tree` applies to a copy of the tree. Each level's change is a scripted stage on the routed base database (`flow/eco.mk`, `runs/eco_revision.rst`). It copies only the changed registers' cones, proved by simulation and SAT, hangs the new flops on existing clock leaves and in existing chains, and repairs and routes in two rounds. The partition's revision gives SIGNOFF PASS with 26 cells moved. The top's revision gives SIGNOFF OPEN on `ir` alone, with 3 cells moved, its 4 new flops on existing leaves and 72 chains as in the base. The revision's hand-off views are built by `make handoff`.
 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- Release 1.1 has not been released. Two `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear.
-- `make check-views` fails on the top's own view. With the top's port buffers and an entry buffer of `clk_rpt` at their pins (commit `f39fc89`, tried on a rebuild of the top, `runs/view_timing.rst`), the view is within 5.9 ps optimistic and 3.2 ps pessimistic at SS and 2.6 and 2.3 ps at FF, against 27.4 and 20.8 ps before, but still above the bound of 2.0 ps of optimism, by an offset of 2 to 3 ps at every port of a direction (`signoff/pending`). `make signoff` fails on this check until it passes.
-- The top's base, built with the sweep period change (`runs/sweep_period_build.rst`), missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net, and its sign-off gave SIGNOFF FAIL on `slack` and `electrical`. The repair on the extracted wires had timed its buffers on these long wires by estimate. It now sizes cells only at the top (`ECO_SIZE_ONLY`), which on that build gave +16.3 ps of setup, +8.4 ps of hold and no limit violation after routing, and sign-off's `slack` and `electrical` items pass on it (setup +16.2 ps, hold +8.3 ps). A full sign-off run of that top was stopped before `drc` and `mutants` ended, with every other item passed but `ir` (tool rows), so it has no verdict, and the top's revision 1 has not been built with the change.
-- The partition's revision 1 routes clean again (`runs/sweep_period_build.rst`): the ECO stage now clears the clock tree's non-default rules while it routes, and its patch route went from 1,587 violations to 0, where it had stopped at 385.
-- Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`).
+- Release 1.1 has not been released. Three `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear. The third, of `b7d96f1` (`runs/signoff_candidate3_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +16.2 ps, hold +8.3 ps), and every own check of the base passed, the top's view check for the first time; its revision 1 was stopped in the partition's ECO route (below), so neither revision 1 level was judged.
+- The top's base, built with the sweep period change, missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net (`runs/sweep_period_build.rst`). The repair on the extracted wires had timed its buffers on these long wires by estimate, and it now sizes cells only at the top (`ECO_SIZE_ONLY`). In the third candidate run (`runs/signoff_candidate3_run.rst`) the top's route gave the same -19.8 ps, and after the repair sign-off gave SIGNOFF OPEN on `ir` alone, with setup +16.2 ps and hold +8.3 ps. The scan feed-throughs have little margin before that repair: a one-gate change of the RTL moved them from +17.5 to -19.8 ps after the route. Placing the port buffers at their pins before global placement has not been tried.
+- The partition's revision 1 did not route in the third candidate run. Its router stopped with DRT-1231 on the untouched net `gen_row[3].u_row/_0665_`, and the second route in the same session stayed at 385 violations, as in the run of `88e4042`, while a session that took that net up before its first route had ended at 0. The ECO stage now stops with FLW-0977 at such a stop and `flow/eco.mk` runs it again in a new session that takes the net up at once (`runs/signoff_candidate3_run.rst`). In a trial the first session stopped and the second took the net up as intended, but its route had not ended when this was written. So the top's revision 1 has not been built with the sweep period change, and neither revision 1 level has been signed off with it.
+- Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`). Control mutants 97 and 104 of the partition survive as well: each loses the reset of a register that the bench's 12-cycle reset and the init walk empty anyway; no test or proof was written for them (`doc/verification.rst`, Known survivors).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
-- The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`_0277_` in the partition, `net4290` at the top). The stage takes up that net's wires and routes again, which costs one full router pass.
+- The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`gen_row[3].u_row/_0665_` in the partition, `net4290` at the top). The cause was not found. Each stop costs one full router pass and a new session of the stage.
 
 ## Documents
 
