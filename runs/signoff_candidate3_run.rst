@@ -111,7 +111,7 @@ The stage and ``flow/eco.mk`` were changed (commit ``6b562b0``) and tried on the
    eco: the stage stopped with DRT-1231 and runs again (1)
    eco: patch: wires of gen_row\[3\].u_row/_0665_ taken up before routing
 
-The second session's route stood at 1,202 and then 396 violations after its first two iterations when this record was written (05:12); it had not ended, so whether it reaches 0 in a clean build is not shown here.
+The second session's route went from 1,202 violations through 396, 396 and 83 to 0 by 05:26, and the stage went on to its repair. The rest of the trial (the repair's route, fill, GDS and views) had not ended when this record was written, and no revision 1 of this run's clone was built with the change.
 
 Not run
 -------
