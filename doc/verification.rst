@@ -19,7 +19,7 @@ The engine is verified at its top level by one self-checking testbench, ``wolffi
    * - ``tb/pre_sketch_tb.sv``
      - Partition bench, run by sign-off as an extra bench of ``pre_sketch``
    * - ``tb/lane_swap_proof.py``
-     - Proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped (``make proof-lane-swap``)
+     - Proof that the partition's surviving mutant 6 equals the design with two lanes of row 1 swapped (``make proof-lane-swap``), and with ``--row none`` that mutant 104 equals the design
 
 Running the testbench
 ---------------------
@@ -350,6 +350,8 @@ Where the specification is not exact
      - Core reset pulses of 2 and 3 cycles are driven too and checked against the same outcome, because the Murphi model of the FIFO needs only two cycles, in which the first synchronizer flop takes the reset
    * - "The core logic is reset at the eighth clk_core edge after the edge at which desc_ready fell" (Resets)
      - How long the core logic stays in reset is not stated. The bench holds ``rpt_ready`` low only up to the ninth edge after ``desc_ready`` fell, and ``desc_ready`` low for the 256 slots of the init walk after that.
+   * - "Synchronous reset, active low, from a register of the top" (Partition pre_sketch, ``rst_core_n``)
+     - No shortest reset is given, and nothing says whether a reset drops the operations in flight. ``short_reset`` accepts 0, the value before the report or the value after it from each lookup in flight, and requires only that the lookups issued after one report agree on it.
    * - "A period that elapses while a sweep is under way or waiting is counted as an overrun"
      - With every slot idle and a period of 100 cycles, sweeps run back to back, so 2,200 slots give 15 to 17 completed sweeps and 19 to 22 overruns
 
@@ -367,6 +369,7 @@ Known misses and weaknesses
 * ``STAT_SWEEPS``, ``STAT_OVERRUNS`` and ``STAT_CONFIG`` never reach their high halves. Only ``STAT_LOOKUPS`` does, in ``config``.
 * The bench checks no scan path. Scan shift has its own simulation.
 * The committed bench has no run of revision 1. Its runs stand in test patches (see Revision 1).
+* ``short_reset`` judges the lookups in flight at a reset only against each other. A design that drops all of them, or lets all of them through, passes, and so does a lookup that reads 0 in place of a nonzero value. The second report is written to its word before the reset acts, so no report, sweep step or clear step is in flight at the reset.
 * ``ROWS`` is 4 in the model, as specified. A design with another number of rows fails every run that reads the ``ROWS`` or ``SEED`` registers.
 
 Results
@@ -440,12 +443,13 @@ The ``flush`` run was also built outside the flow against a copy of the RTL with
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. At the partition level it draws them in the modules of ``pre_sketch`` and applies each to all four instances. The numbers below are the caught rows of ``mutants/mutants.csv`` in each output folder, all from the same draw. The partition's figures come from these runs, before and after the partition bench was added:
+Sign-off draws 30 mutants over all modules and 20 in control logic. At the partition level it draws them in the modules of ``pre_sketch`` and applies each to all four instances. The numbers below are the caught rows of ``mutants/mutants.csv`` in each output folder, all from the same draw. The partition's figures come from these runs, before the partition bench was added, with its ``sweep_repeat`` run, and with its ``short_reset`` run as well:
 
 .. code-block:: sh
 
    signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-base
    signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants-part-4
+   signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_mut
 
 The top's figures are those of ``build/mutants-top-2`` (see Results). The top's bench was not changed with the partition bench, so the top was not run again.
 
@@ -463,13 +467,13 @@ The top's figures are those of ``build/mutants-top-2`` (see Results). The top's 
      - 26 (85%)
      - 28
      - 29
-     - ``build/mutants-part-4``
+     - ``build/so_mut``
    * - ``pre_sketch``
      - control
      - 14 (70%)
      - 19
-     - 19
-     - ``build/mutants-part-4``
+     - 20
+     - ``build/so_mut``
    * - ``wolffish_pre``
      - all
      - 26 (85%)
@@ -483,16 +487,16 @@ The top's figures are those of ``build/mutants-top-2`` (see Results). The top's 
      - 20
      - ``build/mutants-top-2``
 
-Sign-off prints the first two lines below for the partition in ``build/mutants-part-4``, and its ``report.json`` holds the other two, one for each draw:
+Sign-off prints the first two lines below for the partition in ``build/so_mut``, and its ``report.json`` holds the other two, one for each draw:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 192 s
+   PASS  mutants      2 of 2 items passed, 330 s
            note: all: 93.3% by the design's own bench alone, which is what binds at a release
    96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
-   95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
+   100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
 
-An extra bench does not count at a release, so the partition's release figure over all modules stays at 28 of 30. The mutants check took 147 s in ``build/mutants-part-base`` and 192 s with the extra bench, and coverage 67 s and 97 s.
+In ``build/mutants-part-4`` the control draw gave 19 of 20. In ``build/so_mut``, ``short_reset`` catches mutant 97, and sign-off proved mutant 104 equivalent (see Known survivors). The survivor over all modules is mutant 6 in both runs. An extra bench does not count at a release, so the partition's release figures stay at 28 of 30 over all modules and 19 of 20 (95.0%) in control logic. The mutants check took 147 s in ``build/mutants-part-base``, 192 s in ``build/mutants-part-4`` and 330 s in ``build/so_mut``, which ran beside other jobs on the machine. Coverage took 67 s, 97 s and 142 s, and in ``build/so_mut`` it reached 180 of 180 lines and 64 of 64 branches.
 
 The main cause of earlier survivors was in the bench. Verilator 5.046 reads a variable that a loop both writes and passes to a function as its initial value after the loop. The loops that picked an isolated key and its raising keys were of that kind, so the raising reports never reached the tested key's counters and no collision case read its row alone. A row then hid a wrong value behind the minimum, for example the stale word that a sweep wrote into row 2 when its clock gate stayed closed. The loops now keep each candidate inside the loop and copy it out, and the alone check above stops the run if a row is not alone. With this fix alone, the existing cases caught the doubled value with bit 8 stuck at 1, the early forward's extra halving and the stuck clock gate.
 
@@ -501,24 +505,46 @@ The window cases, the word swept after six other steps and the reports that doub
 Partition bench
 ~~~~~~~~~~~~~~~
 
-Mutant 30 changes the halving term of one lane in the sweep step's forward, and the term acts only when the six-slot history holds an earlier sweep step of the same word. The top never issues that, because it sweeps each word once per sweep and 128 steps apart. ``tb/pre_sketch_tb.sv`` therefore drives ``pre_sketch`` at its own ports, as an ``[[extra_bench]]`` of ``signoff/pre_sketch.toml`` with the one run ``+test=sweep_repeat``. Sign-off runs it in ``coverage`` and ``mutants``.
+Mutant 30 changes the halving term of one lane in the sweep step's forward, and the term acts only when the six-slot history holds an earlier sweep step of the same word. The top never issues that, because it sweeps each word once per sweep and 128 steps apart. ``tb/pre_sketch_tb.sv`` therefore drives ``pre_sketch`` at its own ports, as an ``[[extra_bench]]`` of ``signoff/pre_sketch.toml`` with the runs ``+test=sweep_repeat`` and ``+test=short_reset``. Sign-off runs both in ``coverage`` and ``mutants``. ``signoff/pre_sketch_rev1.toml`` runs the same bench from the revision's tree.
 
-The bench rests on two statements of the interface specification. A sweep step halves its word (section Sweep), and every operation sees the effect of every operation in an earlier slot, whatever the distance (section Issue and ordering). Two sweep steps of one word must therefore quarter it. The specification's table of cases does not list this pair, and the top never issues it, so the case rests on the general rule alone.
+``sweep_repeat`` rests on two statements of the interface specification. A sweep step halves its word (section Sweep), and every operation sees the effect of every operation in an earlier slot, whatever the distance (section Issue and ordering). Two sweep steps of one word must therefore quarter it. The specification's table of cases does not list this pair, and the top never issues it, so the case rests on the general rule alone.
 
-The bench checks ``est_data`` in every cycle against the reference model: the estimate of a lookup or the read data of a register read in the cycle after edge *k* + 10, and 0 in every other cycle. It uses the model's hash and estimate at level 0 with IPv6 keys, which the level does not mask, and halves the word in the model at each sweep step. ``op_sweep_active`` is low in every slot, as the top drives it for the first step of a sweep, so no counter is halved on reading. The run goes through these steps:
+The bench checks ``est_data`` in every cycle against the reference model: the estimate of a lookup or the read data of a register read in the cycle after edge *k* + 10, and 0 in every other cycle. It uses the model's hash and estimate at level 0 with IPv6 keys, which the level does not mask, and halves the word in the model at each sweep step. ``op_sweep_active`` is low in every slot, as the top drives it for the first step of a sweep, so no counter is halved on reading. Both runs begin with these steps:
 
 1. The reset is held for 12 cycles, and ``SEED`` 0 to 3 and ``ROWS`` are read back at their reset values.
 2. 128 clear steps zero every word.
+
+``sweep_repeat`` then goes through these steps:
+
 3. 32 keys are found with one row on each lane of word 37 and the other three rows outside it. A report of 60,000 per key raises every row, a clear step zeroes word 37, and reports then give each of its 32 counters its own value, so each key's row on word 37 is its smallest counter. The bench stops with an error if one is not.
 4. Two sweep steps of word 37 are issued 1 to 6 slots apart, and each of the 32 counters is looked up in the next 32 slots. Every counter must read a quarter of its value.
 5. For every row and lane in turn, a sweep step of word 37 is followed by a report to that counter 1 to 5 slots later and by a second sweep step 2 to 6 slots after the first. The reported counter is halved once more after the report, and every other counter twice.
 
 The word is filled again before each case. The run checks 1,253 results in about 7,000 cycles and takes under 0.1 s. On the mutant netlist of ``build/mutants-part-4`` with mutant 30 switched on, it fails in the cases of two steps 5 and 6 slots apart, first with ``est_data 0a58, expected 052c``, where a counter was halved once instead of twice, and gives 31 more errors in step 5, 33 in all. Mutant 6 passes, as the next section explains. The run also passes on a copy of the tree with the four patches of revision 1 applied (``signoff run signoff/pre_sketch.toml --only lock,design,bench,coverage -j 4 --out build/rev-part-coverage``, from the copy's root).
 
+``short_reset`` covers resets of the partition that are shorter than the bench's own. The specification gives no shortest reset for ``rst_core_n`` at the partition and does not say whether a reset drops the operations in flight, so the run checks only outcomes that hold whatever the reset does to them. Each case goes through these steps:
+
+1. A fresh key takes a report, and seven slots later a second report of 500 raises it.
+2. The key is looked up in every slot after the second report, up to a reset that is held for 1 to 7 cycles with the bus idle. The second report is 8, 9 or 10 slots ahead of the reset, which gives 21 cases.
+3. 128 clear steps define the counters again. The key is then looked up, takes a report of 300 and is looked up in each of the next eight slots, and these results must equal the model's.
+
+A lookup in flight at the reset may read 0, as a dropped lookup, or the key's value before or after the second report, and any other value is an error. Every one of these lookups was issued after the second report, so by the ordering rule (interface specification, section Issue and ordering) they must all see its effect or all miss it. A case in which one lookup reads the value before the report and another the value after it fails. ``est_data`` must be 0 in every other cycle, also while the reset is held.
+
+On the design every lookup in flight reads 0, except that with the report 10 slots ahead the first lookup gives its result before the reset acts and reads the value after the report. The run checks 194 results in about 3,800 cycles. Mutant 97 lets the lookups in flight through the reset, because ``lookup_stage`` keeps shifting. A lookup that read its word before the second report was written depends on the late forward from the row's history, which the reset has emptied, so it reads the old value, while the lookups that read the word after the write read the new one. With the mutation made by hand in a copy of the RTL, and in sign-off's run of mutant 97, the run fails in 15 of the 21 cases, first with ``lookups after one report read 4 times 0454 without it and 3 times 0648 with it`` for a reset of 1 cycle with the report 8 slots ahead. It passes with resets of 7 cycles, of 6 cycles with the report 9 or 10 slots ahead, and of 5 cycles with it 10 slots ahead, because the reset then shifts out every lookup that needed the forward. Mutant 104 passes the run, as the next section explains.
+
+``signoff/pre_sketch_rev1.toml`` had no partition bench before ``short_reset`` was added. On the revision's tree that ``make eco-tree`` builds, both runs pass:
+
+.. code-block:: sh
+
+   make eco-tree
+   signoff run signoff/pre_sketch_rev1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/so_rev1
+
+The run passed design, bench, coverage (196 of 196 lines and 72 of 72 branches) and mutants. The revision's draw has the same numbers as the base's. ``sweep_repeat`` catches mutant 30 and ``short_reset`` mutant 97, so 29 of 30 mutants are caught over all modules, where the revision's sign-off run had caught 28 (run record *Sign-off run of both revisions*), and 20 of 20 in control logic. Mutant 6 survives, and mutant 104 was set aside by rule.
+
 Known survivors
 ~~~~~~~~~~~~~~~
 
-The partition keeps three survivors, and the top none.
+The partition keeps one survivor in ``build/so_mut``, mutant 6, and the top none. Mutant 104 is listed as well, because earlier runs of the same draw left it undecided (see below).
 
 .. list-table::
    :header-rows: 1
@@ -529,14 +555,11 @@ The partition keeps three survivors, and the top none.
    * - 6 (all)
      - ``pre_sketch_crc.sv`` line 42, row 1: bit 35 of the tap constant of CRC bit 1, which is 0, becomes 1
      - CRC bit 1 is inverted for every lookup, report and register access of row 1. This swaps lanes 0 and 2, 1 and 3, and so on, within every word of row 1. Sweep and clear steps take their word from ``op_index`` and treat the eight lanes alike, and no operation at either level names a lane, so the swapped lanes are never seen. A proof on the mutated netlist confirms this (see below).
-   * - 97 (control)
-     - ``pre_sketch_centre.sv`` line 46: the reset of ``lookup_stage`` is lost
-     - The stage only chooses the source of ``est_data``. Every core reset is followed by the init walk, in which ``desc_ready`` stays low for 256 slots and nothing gives a result word, and eight cycles after the reset the stage has shifted out what it held. The partition bench holds its reset for 12 cycles, which also shifts the stage out. The specification gives no shortest reset and no outcome for operations in flight at the partition's ports, so no test there was written.
    * - 104 (control)
      - ``pre_sketch_row.sv`` line 312, row 2: the reset of the history's shift is lost, so entries 1 to 5 keep shifting while entry 0 is held at ``KIND_NONE``
-     - While the reset is held, each cycle moves ``KIND_NONE`` one entry further, so after six cycles the history is empty, as the reset leaves it. The partition bench holds its reset for 12 cycles, and the init walk follows, so no output changes there; only a reset shorter than six cycles, for which the specification gives no outcome, could show it. It survived in the sign-off runs of the partition built at ``b26eeb3`` and ``f064895`` (run record *Release 1.1 third candidate run*), in the same draw as mutant 97; whether earlier draws held it was not looked up, and no test or proof was written for it.
+     - Each entry that the reset leaves behind moves one place per cycle, so it leaves the history six edges after the last edge before the reset, whatever the length of the reset. The operations in flight at the reset are cleared in P0 to P7, where entry 0 still takes its reset, so none of them writes or gives a result. An operation issued after the reset reads entries 0 to 2 for its early forward three edges after it is captured, when the stale entries have reached entry 4 or beyond, and all six entries for its late forward three edges later, when they have left. No test at the ports can show it, not even after a reset of one cycle.
 
-Mutant 30 (``pre_sketch_row.sv`` line 61, row 1, ``~newer_sets[position]`` inverted in the sweep step's forward) is caught by the partition bench (see Partition bench).
+Mutant 30 (``pre_sketch_row.sv`` line 61, row 1, ``~newer_sets[position]`` inverted in the sweep step's forward) is caught by ``sweep_repeat``, and mutant 97 (``pre_sketch_centre.sv`` line 46, the reset of ``lookup_stage`` lost) by ``short_reset`` (see Partition bench).
 
 Mutant 6 moves each counter of row 1 to a fixed counter of the same word, whatever the key and seed. It is therefore the design with both macros of row 1 wired with lanes 0, 1 and lanes 2, 3 of each 64-bit word swapped. Sign-off sets aside a mutant that inverts one address bit at every access, but this one changes the write mask and the lanes of the write data, not an address pin, so it stays a survivor. ``tb/lane_swap_proof.py`` checks the claim on the netlist that sign-off writes. It builds a miter of the mutated ``pre_sketch`` with no mutant on and with one mutant on, and the second copy sees its row 1 macros through that lane swap. Both copies read the same free word from each macro in every cycle, and the miter requires ``est_data``, the seeds and every macro pin to agree, with the mask and the data swapped back for row 1. Write data is compared under the mask. Equal write pins keep the two memories equal up to the swap, so the free read word stands for any memory contents. Clock gates become enables of their flops, and every flop starts at zero, as in sign-off's own proofs. SymbiYosys then runs ABC's PDR on it.
 
@@ -561,6 +584,14 @@ Mutant 6 moves each counter of row 1 to a fixed counter of the same word, whatev
      - ``PROOF FAIL``: the row 1 write data differs at step 14
 
 The proof holds for every input sequence at the partition's ports, including orders that the top never issues, from a start of zeros. From any other start the memories of the two copies would have to hold the same contents up to the swap, and the specification defines no memory contents before the first clear walk. Mutant 6 therefore changes no behaviour that the specification defines at either level.
+
+Mutant 104 survived in the sign-off runs of the partition built at ``b26eeb3`` and ``f064895`` (run record *Release 1.1 third candidate run*). Sign-off proved it equivalent in ``build/so_mut`` and set it aside by rule in ``build/so_rev1``. A proof that is still undecided after about a minute leaves a survivor, so the verdict depends on the load of the machine. The same proof with ``--row none`` proves it on the netlist of ``build/so_mut``:
+
+.. code-block:: sh
+
+   python3 tb/lane_swap_proof.py build/so_mut/mutants --mutant 104 --row none --out build/proof-104
+
+It ends with ``Property proved.  Time =   134.46 sec`` and ``PROOF PASS``, so ``est_data``, the seeds and every macro pin of the mutant equal the design's for every input sequence from a start of zeros. A lockstep simulation in a build of your own ran the design beside a copy of the RTL with the mutation made by hand, and compared ``est_data`` in every cycle. Over 900,000 cycles of random lookups, reports, sweep and clear steps and register accesses other than seed writes, on the words of eight keys, with about 8,800 resets of 1 to 8 cycles, it found no difference. The same simulation with mutant 97 in the copy differed within its first 1,600 cycles.
 
 The top's last survivor was mutant 9 of its draw, in the CRC of level 3, row 0 (``pre_sketch_crc.sv`` line 42, bit 2 of the 81-bit input of the XOR of index bit 8). Yosys has already folded ``message & TAPS`` before the draw, and bit 2 of that input, the tap of seed bit 2, is the constant 0. The mutant makes it 1, as the netlist in ``mutants/mutated.v`` shows, so it does not add seed bit 2 but inverts index bit 8 of every access to that row, whatever the seed.
 

@@ -37,7 +37,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[extra_bench]]
 top = "pre_sketch_tb"
 files = ["model/pre_model_pkg.sv", "tb/pre_sketch_tb.sv"]
-plusargs = ["+test=sweep_repeat"]
+plusargs = ["+test=sweep_repeat", "+test=short_reset"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

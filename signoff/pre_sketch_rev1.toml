@@ -67,6 +67,12 @@ defines = ["REVISION_1"]
 inc = ["build/$revision/tree"]
 plusargs = ["+test=limit", "+test=slots +seed=1", "+test=slots +seed=2"]
 
+# The partition driven at its own ports, as in the base
+[[extra_bench]]
+top = "pre_sketch_tb"
+files = ["build/$revision/tree/model/pre_model_pkg.sv", "build/$revision/tree/tb/pre_sketch_tb.sv"]
+plusargs = ["+test=sweep_repeat", "+test=short_reset"]
+
 # The revision is an ECO on the routed base
 # The new flops join existing clock leaves, so the tree gains sinks.
 [frozen]

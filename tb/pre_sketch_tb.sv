@@ -56,6 +56,7 @@ module pre_sketch_tb;
   int results_checked = 0;
   bit [63:0] random_state = 64'h2545F4914F6CDD1D;
   bit [15:0] expected [longint];
+  bit [15:0] in_flight [longint];
   bit [63:0] probe [ROWS][LANES];
   pre_model model;
 
@@ -94,11 +95,16 @@ module pre_sketch_tb;
   end
 
   // Check est_data in every cycle, 0 where no result is due
+  // The result of a lookup in flight at a reset is kept for its case to judge.
   always @(negedge clk_core) begin
     if (checking && edges >= check_from) begin
       bit [15:0] want;
       want = expected.exists(edges) ? expected[edges] : 16'd0;
-      if (est_data !== want) fail($sformatf("est_data %h, expected %h", est_data, want));
+      if (in_flight.exists(edges)) begin
+        in_flight[edges] = est_data;
+      end else if (est_data !== want) begin
+        fail($sformatf("est_data %h, expected %h", est_data, want));
+      end
       if (expected.exists(edges)) begin
         results_checked++;
         expected.delete(edges);
@@ -128,6 +134,11 @@ module pre_sketch_tb;
   task automatic lookup(bit [63:0] key);
     slot(1'b1, OP_LOOKUP, key, 16'd0, 7'd0);
     expected[edges + LATENCY] = model.estimate(0, 1'b1, key);
+  endtask
+
+  task automatic lookup_in_flight(bit [63:0] key);
+    slot(1'b1, OP_LOOKUP, key, 16'd0, 7'd0);
+    in_flight[edges + LATENCY] = 16'd0;
   endtask
 
   task automatic report(bit [63:0] key, bit [15:0] weight);
@@ -228,30 +239,10 @@ module pre_sketch_tb;
         lookup(probe[row][lane]);
   endtask
 
-  int round = 0;
-
-  initial begin : run
-    model = new(0);
-    void'($value$plusargs("test=%s", test_name));
-
-    // Reset the partition
-    rst_core_n = 0;
-    idle(12);
-    @(negedge clk_core);
-    rst_core_n = 1;
-    check_from = edges + 2;
-    checking = 1;
-    phase("reset released");
-    idle(4);
-
-    // Read the registers' reset values
-    for (int row = 0; row < ROWS; row++) register_read(7'(row), 16'hFFFF);
-    register_read(7'h08, 16'(ROWS));
-
-    // Clear every word
-    for (int word = 0; word < 128; word++) clear_step(word);
-    idle(2);
-    phase("clear walk done");
+  // Repeat sweep steps of one word
+  task automatic sweep_repeat();
+    int round;
+    round = 0;
 
     // Find the keys and raise their other rows
     find_probes();
@@ -298,6 +289,91 @@ module pre_sketch_tb;
         idle(4);
       end
     phase("sweep step, report and sweep step in every row and lane");
+  endtask
+
+  // Look a key up in every slot between a report and a short reset
+  // Nothing defines whether the reset drops these lookups or the report, so
+  // each result may be 0, the value before the report or the value after it.
+  // The lookups all follow the report, so they must not disagree on it.
+  task automatic short_reset_case(int length, int gap);
+    bit [63:0] key;
+    bit [15:0] old_value;
+    bit [15:0] new_value;
+    int dropped;
+    int without_report;
+    int with_report;
+
+    // Give a fresh key a value, then report it again
+    key = random64();
+    report(key, 16'(1000 + 100 * length + gap));
+    idle(7);
+    old_value = model.estimate(0, 1'b1, key);
+    report(key, 16'd500);
+    new_value = model.estimate(0, 1'b1, key);
+    in_flight.delete();
+    for (int count = 1; count < gap; count++) lookup_in_flight(key);
+
+    // Pulse the reset with the bus idle
+    idle(1);
+    rst_core_n = 0;
+    idle(length);
+    rst_core_n = 1;
+
+    // Clear every word, then report and look up in the next eight slots
+    for (int word = 0; word < 128; word++) clear_step(word);
+    lookup(key);
+    report(key, 16'd300);
+    repeat (8) lookup(key);
+    idle(LATENCY + 2);
+
+    // Judge the lookups in flight
+    dropped = 0;
+    without_report = 0;
+    with_report = 0;
+    foreach (in_flight[result_edge]) begin
+      if (in_flight[result_edge] == 16'd0) dropped++;
+      else if (in_flight[result_edge] == old_value) without_report++;
+      else if (in_flight[result_edge] == new_value) with_report++;
+      else fail($sformatf("est_data %h at edge %0d for a lookup in flight, expected 0, %h or %h", in_flight[result_edge], result_edge, old_value, new_value));
+    end
+    if (without_report > 0 && with_report > 0)
+      fail($sformatf("lookups after one report read %0d times %h without it and %0d times %h with it", without_report, old_value, with_report, new_value));
+    phase($sformatf("reset of %0d cycles, report %0d slots ahead: %0d lookups in flight, %0d dropped, %0d without the report, %0d with it",
+                    length, gap, in_flight.size(), dropped, without_report, with_report));
+    in_flight.delete();
+  endtask
+
+  task automatic short_reset();
+    for (int length = 1; length <= 7; length++)
+      for (int gap = 8; gap <= 10; gap++) short_reset_case(length, gap);
+  endtask
+
+  initial begin : run
+    model = new(0);
+    void'($value$plusargs("test=%s", test_name));
+
+    // Reset the partition
+    rst_core_n = 0;
+    idle(12);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    check_from = edges + 2;
+    checking = 1;
+    phase("reset released");
+    idle(4);
+
+    // Read the registers' reset values
+    for (int row = 0; row < ROWS; row++) register_read(7'(row), 16'hFFFF);
+    register_read(7'h08, 16'(ROWS));
+
+    // Clear every word
+    for (int word = 0; word < 128; word++) clear_step(word);
+    idle(2);
+    phase("clear walk done");
+
+    if (test_name == "sweep_repeat") sweep_repeat();
+    else if (test_name == "short_reset") short_reset();
+    else fail($sformatf("bench: no run named %s", test_name));
 
     idle(LATENCY + 4);
     checking = 0;

@@ -82,7 +82,7 @@ Open:
 - Release 1.1 has not been released. Three `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear. The third, of `b7d96f1` (`runs/signoff_candidate3_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +16.2 ps, hold +8.3 ps), and every own check of the base passed, the top's view check for the first time; its revision 1 was stopped in the partition's ECO route (below), so neither revision 1 level was judged.
 - The top's base, built with the sweep period change, missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net (`runs/sweep_period_build.rst`). The repair on the extracted wires had timed its buffers on these long wires by estimate, and it now sizes cells only at the top (`ECO_SIZE_ONLY`). In the third candidate run (`runs/signoff_candidate3_run.rst`) the top's route gave the same -19.8 ps, and after the repair sign-off gave SIGNOFF OPEN on `ir` alone, with setup +16.2 ps and hold +8.3 ps. The scan feed-throughs have little margin before that repair: a one-gate change of the RTL moved them from +17.5 to -19.8 ps after the route. Placing the port buffers at their pins before global placement has not been tried.
 - The partition's revision 1 did not route in the third candidate run. Its router stopped with DRT-1231 on the untouched net `gen_row[3].u_row/_0665_`, and the second route in the same session stayed at 385 violations, as in the run of `88e4042`, while a session that took that net up before its first route had ended at 0. The ECO stage now stops with FLW-0977 at such a stop and `flow/eco.mk` runs it again in a new session that takes the net up at once (`runs/signoff_candidate3_run.rst`). In a trial on the same partition the first session stopped and the second took the net up and routed the patch to 0 violations; the trial's later stages had not ended when this was written. So the top's revision 1 has not been built with the sweep period change, and neither revision 1 level has been signed off with it.
-- Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`). Control mutants 97 and 104 of the partition survive as well: each loses the reset of a register that the bench's 12-cycle reset and the init walk empty anyway; no test or proof was written for them (`doc/verification.rst`, Known survivors).
+- Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`). Control mutant 97 of the partition, which loses the reset of `lookup_stage`, is caught by the partition bench's `short_reset` run. Control mutant 104 loses the reset of the row history's shift and changes no output, because the entries it leaves behind shift out before any later operation reads them. `tb/lane_swap_proof.py` with no row swapped proves it equivalent. Sign-off proved it in one run, set it aside in another and left it undecided in earlier ones, so it can show as a survivor again (`doc/verification.rst`, Known survivors).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
 - The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`gen_row[3].u_row/_0665_` in the partition, `net4290` at the top). The cause was not found. Each stop costs one full router pass and a new session of the stage.
