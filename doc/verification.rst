@@ -591,7 +591,7 @@ Mutant 104 survived in the sign-off runs of the partition built at ``b26eeb3`` a
 
    python3 tb/lane_swap_proof.py build/so_mut/mutants --mutant 104 --row none --out build/proof-104
 
-It ends with ``Property proved.  Time =   134.46 sec`` and ``PROOF PASS``, so ``est_data``, the seeds and every macro pin of the mutant equal the design's for every input sequence from a start of zeros. A lockstep simulation in a build of your own ran the design beside a copy of the RTL with the mutation made by hand, and compared ``est_data`` in every cycle. Over 900,000 cycles of random lookups, reports, sweep and clear steps and register accesses other than seed writes, on the words of eight keys, with about 8,800 resets of 1 to 8 cycles, it found no difference. The same simulation with mutant 97 in the copy differed within its first 1,600 cycles.
+It ends with ``Property proved.  Time =   134.46 sec`` and ``PROOF PASS``, so ``est_data``, the seeds and every macro pin of the mutant equal the design's for every input sequence from a start of zeros. A lockstep simulation, which is not kept in the repository, ran the design beside a copy of the RTL with the mutation made by hand, and compared ``est_data`` in every cycle. Over 900,000 cycles of random lookups, reports, sweep and clear steps and register accesses other than seed writes, on the words of eight keys, with about 8,800 resets of 1 to 8 cycles, it found no difference. The same simulation with mutant 97 in the copy differed within its first 1,600 cycles.
 
 The top's last survivor was mutant 9 of its draw, in the CRC of level 3, row 0 (``pre_sketch_crc.sv`` line 42, bit 2 of the 81-bit input of the XOR of index bit 8). Yosys has already folded ``message & TAPS`` before the draw, and bit 2 of that input, the tap of seed bit 2, is the constant 0. The mutant makes it 1, as the netlist in ``mutants/mutated.v`` shows, so it does not add seed bit 2 but inverts index bit 8 of every access to that row, whatever the seed.
 
