@@ -52,7 +52,7 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command. It installs missing packages and runs `make ci`. |
-| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels of the base and of revision 1 (the tree that `make eco-tree` patches), the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation of both revisions, and the reference model's check of revision 1, each check with its bad input. Three groups run side by side, each into its log in `build/ci/logs/`, which is printed whole at the end. 19 minutes on the 15-core machine, from a clean clone of commit `bc6b226`, beside a partition build. |
+| `make ci` | Testbench, design checks, coverage and mutants through `signoff` at both levels of the base and of revision 1 (the tree that `make eco-tree` patches), the partition from synthesis through global placement with its floorplan and SLVT checks, `signoff run --early` on both levels, the four-state simulation of both revisions, and the reference model's check of revision 1, each check with its bad input. Three groups run side by side, each into its log in `build/ci/logs/`, which is printed whole at the end. 18 minutes in the CI of commit `c4e8583`. From a clean clone of commit `e216af2`, which adds the partition bench's `short_reset` run at both revisions, it took 27 minutes on the 15-core machine beside an ECO route and a hand-off build (load average 22 to 26), against the aim of 20 minutes. |
 | `make signoff` | Both levels from a clean checkout to GDS, revision 1 on their routed databases (`make eco`), the full `signoff run` of each level of both revisions, and the project's own checks of both (`signoff-checks`, `eco-checks`). The steps run as their inputs become ready, three at a time, each into its log in `build/signoff_steps/`, and the target fails at the end unless every step passed. It runs outside CI and took 3 hours 58 minutes on the 15-core machine (`runs/signoff_release_run.rst`). |
 | `make handoff` | The hand-off views of both levels of the base and of revision 1 from a routed build: GDS, LEF, Liberty at SS, TT and FF, netlist, one SPEF, SDC per mode written from the final database, and the database, in `build/handoff/base/` and `build/handoff/rev1/` (`doc/integration.rst`). It ends by reading every folder back in fresh sessions with the kit's views alone, per level, mode and corner, and with the bad-input tests of the hand-off. `make handoff-base` and `make handoff-rev1` write one revision. |
 | `make bench` | Testbench and design checks through `signoff` at both levels |
