@@ -65,11 +65,13 @@ ECO_PRE_STAGE = $(call ECO_STAGE_ENV,$(ECO_PRE_BUILD)/logs/asap7/pre_sketch/$(EC
 # Run an ECO stage, and again where the router stopped at a pin without an
 # access point (FLW-0977): the new session takes up the nets that the
 # stopped one kept in eco_no_access.txt before it routes. The stopped run's
-# log is kept beside the new one. $(1) stage command, $(2) its log
+# log is kept beside the new one. The top's revision stopped at a new scan
+# input in each of its first two sessions, so the stage may run five times.
+# $(1) stage command, $(2) its log
 define ECO_RUN_STAGE
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  if $(1); then break; fi; \
-	  if [ $$attempt -lt 3 ] && grep -q "FLW-0977" $(2); then \
+	  if [ $$attempt -lt 5 ] && grep -q "FLW-0977" $(2); then \
 	    cp $(2) $(basename $(2))_stopped_$$attempt.log; \
 	    echo "eco: the stage stopped with DRT-1231 and runs again ($$attempt)"; \
 	  else \
