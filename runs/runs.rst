@@ -318,3 +318,11 @@ Each row is a run that decided something. Slack is the worst over the slow and f
      - not measured
      - 0 in the base; 385 left by the partition's ECO route in a second session route after DRT-1231
      - not measured
+   * - Release 1.1: revision 1 of both levels and the partition's sign-off again, on the base of the third candidate run, in its clone (``signoff_release11_run.rst``)
+     - 6_final and sign-off of both revisions of both levels, the own checks
+     - +18.6 (partition), +22.2 (partition, revision 1), +16.2 (top), +17.3 (top, revision 1), flat +17.0 (revision 1)
+     - 0
+     - +7.1, +5.9 (partitions, FF), +8.3, +9.4 (tops, FF), flat +6.7 (revision 1, FF)
+     - not measured
+     - 0 in both revisions; the top's ECO route stopped twice with DRT-1231 before its third session routed to 0
+     - not measured

@@ -4,7 +4,7 @@ wolffish-PRE is the prefix reputation engine of one 400GbE pipeline of a DDoS sc
 
 ![wolffish_pre routed](runs/wolffish_pre_routed.png)
 
-Release 1.0 is commit `cad503d`. One `make signoff` from a clean clone rebuilt both levels of the base and of revision 1 to GDS and judged them (`runs/signoff_release_run.rst`). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The top is therefore **not signed off** by the command, and only its `ir` item is open.
+Release 1.1 is the commit that adds its run record, `runs/signoff_release11_run.rst`. It carries the sweep period change in `pre_issue` into both revisions. Both levels of the base and of revision 1 were rebuilt to GDS with it and judged, in one clone and in steps, on files equal to those of commit `e216af2` for every build step; it was not one `make signoff` from a clean clone (the run record says which step ran on which commit). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of the base passes, and so does every own check of revision 1 that ended in the run (four-state, the ECO checks, scan shift, SLVT, the clock and flat timing); its view check, its IR sum and the hand-off read-back had not ended when the record was written. The top is therefore **not signed off** by the command, and only its `ir` item is open.
 
 ## Releases
 
@@ -13,35 +13,36 @@ A release is named by its commit, because a tag does not travel with the reposit
 | Release | Commit | What changed | `pre_sketch` | `pre_sketch` revision 1 | `wolffish_pre` | `wolffish_pre` revision 1 | Run record |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `cad503d` | Both levels and revision 1 to GDS, hand-off views | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release_run.rst` |
+| 1.1 | the commit that adds its run record | The sweep period change in both revisions, the partition bench's `short_reset` run, the top rebuilt from synthesis and both revisions' ECOs run again | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release11_run.rst`, with the base from `runs/signoff_candidate3_run.rst` |
 
 ## Targets
 
-The figures come from the release run of commit `cad503d` (`runs/signoff_release_run.rst`). The run began at `d992785`, which differs only in two rows of `runs/signoff.csv`, and every sign-off step ran on `cad503d`. Sign-off's figures are recorded in `runs/signoff.csv`, and its `record` check holds the run to them. Timing through the memories rests on their typical view with 10% derate and is an estimate, and so is their power.
+The figures come from the Release 1.1 run (`runs/signoff_release11_run.rst`), whose base was built and checked in the third candidate run (`runs/signoff_candidate3_run.rst`). Sign-off's figures are recorded in `runs/signoff.csv`, and its `record` check holds the run to them. Timing through the memories rests on their typical view with 10% derate and is an estimate, and so is their power.
 
 | Target | Limit | Partition | Partition, revision 1 | Top | Top, revision 1 | From |
 |---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | sign-off |
 | Core clock | 1.0 GHz | met | met | met | met | sign-off |
-| Setup slack, SS with 5% OCV, both modes | at least 0 | +18.1 ps | +17.8 ps | +27.7 ps | +24.5 ps | sign-off |
-| Hold slack, every mode and corner | at least 0 | +7.1 ps (FF) | +7.1 ps (FF) | +8.9 ps (FF) | +8.8 ps (FF) | sign-off |
-| Flat setup and hold across the hierarchy | at least 0 | | | setup +8.1 ps (SS), hold +7.1 ps (FF) | setup +10.0 ps (SS), hold +7.1 ps (FF) | `make check-flat-timing`, `eco-check-flat-timing` |
+| Setup slack, SS with 5% OCV, both modes | at least 0 | +18.6 ps | +22.2 ps | +16.2 ps | +17.3 ps | sign-off |
+| Hold slack, every mode and corner | at least 0 | +7.1 ps (FF) | +5.9 ps (FF) | +8.3 ps (FF) | +9.4 ps (FF) | sign-off |
+| Flat setup and hold across the hierarchy | at least 0 | | | setup +16.2 ps (SS), hold +7.1 ps (FF) | setup +17.0 ps (SS), hold +6.7 ps (FF) | `make check-flat-timing`, `eco-check-flat-timing` |
 | Throughput (`bench_mops`) | at least 1,000 Mops | 1,000 | 1,000 | 1,000 | 1,000 | sign-off |
 | Lookup latency (`bench_lookup_latency`) | at most 18 cycles | 15 | 15 | 15 | 15 | sign-off |
-| Insertion delay from `clk_core`, across the hierarchy | at most 595 ps | 233 ps inside | 234 ps inside | 469.4 to 532.5 ps (SS) | 469.9 to 534.2 ps (SS) | `make wolffish_pre-clock`, `wolffish_pre-eco-clock` |
-| Skew across the hierarchy | at most 100 ps | 42.8 ps inside | 42.7 ps inside | 63.1 ps (SS) | 64.3 ps (SS) | same |
-| SLVT share of cells | at most 28% | 0.4% | 0.5% | 5.0% | 5.2% | `flow/common/count_vt.tcl` on `6_final.odb` |
+| Insertion delay from `clk_core`, across the hierarchy | at most 595 ps | 233 ps inside | 234 ps inside | 483.3 to 537.2 ps (SS) | 487.6 to 537.4 ps (SS) | `make wolffish_pre-clock`, `wolffish_pre-eco-clock` |
+| Skew across the hierarchy | at most 100 ps | 42.8 ps inside | 42.7 ps inside | 53.9 ps (SS) | 49.8 ps (SS) | same |
+| SLVT share of cells | at most 28% | 0.4% | 0.6% | 4.9% | 5.0% | `flow/common/count_vt.tcl` on `6_final.odb` |
 | Outline and starting utilization | partition 2:1 at 47%, top 3:2 | 159.516 by 81.000 um, 2.00:1, 46.9% | unchanged | 332.100 by 221.400 um, 1.5000:1 | unchanged | `doc/plan.rst`, `make wolffish_pre-check`, sign-off's `frozen` |
 | Channels between partitions | at most 12 um | | | 11.904 and 11.880 um | unchanged | `make wolffish_pre-check` |
 | Pin sides | inputs west, results east, clock at the southwest corner | pass | unchanged | pass | unchanged | `make wolffish_pre-check`, CI, `frozen` |
-| Static IR drop, each rail, both levels added | 3% (1.5% each) | 1.26% (VDD and VSS), fed at the top's strap crossings | 1.26% | 1.99% (VDD), 2.17% (VSS), summed | 1.99% (VDD), 2.18% (VSS), summed | `make check-ir-sum`, `eco-check-ir-sum` |
+| Static IR drop, each rail, both levels added | 3% (1.5% each) | 1.25% (VDD), 1.26% (VSS), fed at the top's strap crossings | 1.25%, 1.26% | 1.99% (VDD), 2.17% (VSS), summed | not ended in the run, summed | `make check-ir-sum`, `eco-check-ir-sum` |
 | DRC and LVS | clean | clean | clean | clean | clean | sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| Cells moved by the revision | at most 2% of the level's instances | | 26 of 555 allowed | | 3 of 234 allowed | sign-off's `frozen` and goals |
+| Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 (28 and 18 by the design's own bench alone) | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| Cells moved by the revision | at most 2% of the level's instances | | 41 of 555 allowed | | 2 of 234 allowed | sign-off's `frozen` and goals |
 | New flops on existing clock leaves and chains, grid unchanged | required | | 14 flops, 16 chains, grid unchanged | | 4 flops, 72 chains, grid unchanged | `make pre_sketch-eco-check`, `wolffish_pre-eco-check` |
 | Scan shift through every chain of the final netlists | no mismatch | 16 chains, 5,265 bits | 16 chains, 5,411 bits | 72 chains, 24,326 bits | 72 chains, 24,554 bits | `make check-scan-shift-*`, `eco-checks` |
 | No control output unknown after reset, Icarus | none | none | none | none | none | `make check-four-state`, `eco-check-four-state` |
-| Cells | estimate 22,000 and 13,500 | 24,564 synthesized | 25,234 synthesized | 7,134 synthesized | 7,208 synthesized | sign-off |
+| Cells | estimate 22,000 and 13,500 | 24,564 synthesized | 25,234 synthesized | 7,181 synthesized | 7,230 synthesized | sign-off |
 
 The top's sign-off times each partition by its Liberty views. Flat timing reads both levels' netlists and parasitics in sta, one corner a session, and so does the flat insertion and skew. `make wolffish_pre-clock` adds the top's arrival at each partition pin to the partition's own arrivals.
 
@@ -68,24 +69,23 @@ You need the installed tools: `signoff`, the project's sign-off command, which j
 
 ## RTL freeze
 
-The RTL is frozen at commit `32074cb`. An RTL change now needs a reason from a report, a review or a failing test. The one change since is in `pre_issue` at commit `bc6b226`: a write of `SWEEP_PERIOD` in the slot before the old count's elapse now stops that elapse, as the interface specification, section Sweep, requires. The `config` run checks it and fails on the RTL before the change. Release 1.0's layout predates it. The base of both levels was built and judged with it in the third candidate run of Release 1.1 (`runs/signoff_candidate3_run.rst`); revision 1 of both levels has not yet been built with it. `doc/plan.rst` gives the outlines as built and how they follow from the 47% starting utilization.
+The RTL is frozen at commit `32074cb`. An RTL change now needs a reason from a report, a review or a failing test. The one change since is in `pre_issue` at commit `bc6b226`: a write of `SWEEP_PERIOD` in the slot before the old count's elapse now stops that elapse, as the interface specification, section Sweep, requires. The `config` run checks it and fails on the RTL before the change. Release 1.0's layout predates it. Release 1.1 carries it in both levels of both revisions. The top was built again from synthesis to take it in, so no ECO of the layout was written for it, and no ECO script or patch of an earlier layout is left unused. `doc/plan.rst` gives the outlines as built and how they follow from the 47% starting utilization.
 
 ## Closed and open
 
-Closed: the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels of the base routed to GDS with no router violation, DRC and LVS clean, the partition signed off (SIGNOFF PASS) and the top on every check but `ir`; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists; flat timing across the hierarchy; the timing views of both levels of the base within 2.0 ps of flat timing (`make check-views`, in the third candidate run); `make signoff` of both revisions in one run from a clean clone, at Release 1.0.
+Closed: the specification, the plan and the review table; the Murphi models of the pipeline and the report FIFO; the RTL and the testbench, whose twelve runs pass at both levels with coverage and mutants in CI; both levels of the base routed to GDS with no router violation, DRC and LVS clean, the partition signed off (SIGNOFF PASS) and the top on every check but `ir`; the clock trunk within the insertion and skew targets across the hierarchy; the IR drops of both levels added, within 3%; scan shift through every chain of both final netlists; flat timing across the hierarchy; the timing views of both levels of the base within 2.8 ps of flat timing (`make check-views`, in the third candidate run); `make signoff` of both revisions in one run from a clean clone, at Release 1.0; both revisions with the sweep period change, at Release 1.1.
 
-Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed, `doc/design_review.rst`), modelled, and kept as patches in `eco/` that `make eco-tree` applies to a copy of the tree. Each level's change is a scripted stage on the routed base database (`flow/eco.mk`, `runs/eco_revision.rst`). It copies only the changed registers' cones, proved by simulation and SAT, hangs the new flops on existing clock leaves and in existing chains, and repairs and routes in two rounds. The partition's revision gives SIGNOFF PASS with 26 cells moved. The top's revision gives SIGNOFF OPEN on `ir` alone, with 3 cells moved, its 4 new flops on existing leaves and 72 chains as in the base. The revision's hand-off views are built by `make handoff`.
+Revision 1: the two functional changes are specified, reviewed (eight findings, each fixed, `doc/design_review.rst`), modelled, and kept as patches in `eco/` that `make eco-tree` applies to a copy of the tree. Each level's change is a scripted stage on the routed base database (`flow/eco.mk`, `runs/eco_revision.rst`). It copies only the changed registers' cones, proved by simulation and SAT, hangs the new flops on existing clock leaves and in existing chains, and repairs and routes in two rounds. The partition's revision gives SIGNOFF PASS with 41 cells moved. The top's revision gives SIGNOFF OPEN on `ir` alone, with 2 cells moved, its 4 new flops on existing leaves and 72 chains as in the base. The revision's hand-off views are built by `make handoff`.
 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- Release 1.1 has not been released. Three `make signoff` runs were made as its candidates. The first, of `73b45fa` (`runs/signoff_candidate_run.rst`), gave SIGNOFF PASS at the partition in both revisions and SIGNOFF OPEN on `ir` alone at the top's base, but SIGNOFF FAIL at the top's revision 1, on four opens that its ECO route left among 216 router violations, and `check-flat-timing` and `check-views` failed. The second, of `88e4042` (`runs/signoff_candidate2_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +14.8 ps, hold +6.4 ps); `check-flat-timing` and the partition's view check passed, the top's view check failed, and its revision 1 had not been judged when the run was stopped: the partition's ECO route was left at 385 violations that three rounds of rerouting did not clear. The third, of `b7d96f1` (`runs/signoff_candidate3_run.rst`), gave SIGNOFF PASS at the partition (setup +18.6 ps, hold +7.1 ps) and SIGNOFF OPEN on `ir` alone at the top (setup +16.2 ps, hold +8.3 ps), and every own check of the base passed, the top's view check for the first time; its revision 1 was stopped in the partition's ECO route (below), so neither revision 1 level was judged.
-- The top's base, built with the sweep period change, missed setup by 19.8 ps after its route on five scan paths from the west edge to the northern partitions' `scan_in` pins, and the slew limit by 6 ps on one feed-through net (`runs/sweep_period_build.rst`). The repair on the extracted wires had timed its buffers on these long wires by estimate, and it now sizes cells only at the top (`ECO_SIZE_ONLY`). In the third candidate run (`runs/signoff_candidate3_run.rst`) the top's route gave the same -19.8 ps, and after the repair sign-off gave SIGNOFF OPEN on `ir` alone, with setup +16.2 ps and hold +8.3 ps. The scan feed-throughs have little margin before that repair: a one-gate change of the RTL moved them from +17.5 to -19.8 ps after the route. Placing the port buffers at their pins before global placement has not been tried.
-- The partition's revision 1 did not route in the third candidate run. Its router stopped with DRT-1231 on the untouched net `gen_row[3].u_row/_0665_`, and the second route in the same session stayed at 385 violations, as in the run of `88e4042`, while a session that took that net up before its first route had ended at 0. The ECO stage now stops with FLW-0977 at such a stop and `flow/eco.mk` runs it again in a new session that takes the net up at once (`runs/signoff_candidate3_run.rst`). In a trial on the same partition the first session stopped and the second took the net up and routed the patch to 0 violations; the trial's later stages had not ended when this was written. So the top's revision 1 has not been built with the sweep period change, and neither revision 1 level has been signed off with it.
+- Release 1.1 was not made by one `make signoff` from a clean clone. Its base comes from the third candidate run, on `f064895` and `b7d96f1`, and its revision 1 and the partition's second sign-off from the same clone on `c4e8583` and `e216af2` (`runs/signoff_release11_run.rst`). The build inputs of every step equal those of `e216af2`. Revision 1's view check and IR sum, and the read-back of the hand-off folders, had not ended when the record was written. The earlier candidates are recorded in `runs/signoff_candidate_run.rst`, `runs/signoff_candidate2_run.rst` and `runs/signoff_candidate3_run.rst`.
+- The top's scan feed-throughs have little margin before the repair on the extracted wires. A one-gate change of the RTL moved them from +17.5 to -19.8 ps after the route (`runs/sweep_period_build.rst`), and the repair, which now sizes cells only at the top (`ECO_SIZE_ONLY`), brought them to +16.2 ps at sign-off. Placing the port buffers at their pins before global placement has not been tried.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`). Control mutant 97 of the partition, which loses the reset of `lookup_stage`, is caught by the partition bench's `short_reset` run. Control mutant 104 loses the reset of the row history's shift and changes no output, because the entries it leaves behind shift out before any later operation reads them. `tb/lane_swap_proof.py` with no row swapped proves it equivalent. Sign-off proved it in one run, set it aside in another and left it undecided in earlier ones, so it can show as a survivor again (`doc/verification.rst`, Known survivors).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
 - The uncovered branch of the FIFO's write side is covered only through a chosen Verilator seed (`doc/verification.rst`).
-- The router stops once in each level's first ECO route with DRT-1231 on an untouched net (`gen_row[3].u_row/_0665_` in the partition, `net4290` at the top). The cause was not found. Each stop costs one full router pass and a new session of the stage.
+- The router stops with DRT-1231 on untouched nets in the ECO route, at a scan input each time: `gen_row[3].u_row/_0665_` in the partition, and at the top `net4290` at Release 1.0 and `net5778`, then `net6044`, at Release 1.1. The cause was not found. Each stop costs about 20 minutes and a new session of the stage, which takes the net up at once, and `flow/eco.mk` allows five sessions.
 
 ## Documents
 
