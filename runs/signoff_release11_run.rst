@@ -87,7 +87,7 @@ The verdicts::
 The partition
 -------------
 
-The partition's sign-off on ``e216af2`` gave the same layout figures as on ``b7d96f1`` (setup +18.6 ps, hold +7.1 ps, power 71.624 mW). The bench's ``short_reset`` run caught control mutant 97, and control mutant 104 survived, as its proof was undecided while the machine was loaded (``doc/verification.rst``, Known survivors)::
+The partition's sign-off on ``e216af2`` gave the same layout figures as on ``b7d96f1`` (setup +18.6 ps, hold +7.1 ps, power 71.624 mW). The bench's ``short_reset`` run caught control mutant 97, and control mutant 104 survived, as its proof was undecided while the machine was loaded (*wolffish-PRE verification*, section Known survivors)::
 
    96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
    95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 1 set aside)
