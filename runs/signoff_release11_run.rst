@@ -69,13 +69,13 @@ Steps
    * - ``eco-checks`` that read the sign-off (flat timing, views, IR sum, bad feeds)
      - ``e216af2``
      - 11:45
-     - not ended
-     - flat timing passed; the view check and the IR sum had not ended when this record was written
+     - 40
+     - pass
    * - hand-off read-back and bad inputs
      - ``e216af2``
-     - after the checks
-     - not started
-     - not run when this record was written
+     - 12:26
+     - not ended
+     - not ended when this record was written
 
 The verdicts::
 
@@ -177,9 +177,16 @@ Own checks of revision 1
    flat: SS hold WNS +15.5 ps, TNS 0.0 ps, 0 failing endpoints
    flat: FF hold WNS +6.7 ps, TNS 0.0 ps, 0 failing endpoints
    check-flat-timing: pass
-   views: pre_sketch SS pass (view against flat timing within +1.0 and -2.7 ps)
+   views: pre_sketch SS pass, most pessimistic -2.7 ps at u_sketch_l1/scan_out[2]
+   views: pre_sketch FF pass, most pessimistic -1.7 ps at u_sketch_l1/op_kind[2]
+   views: wolffish_pre SS pass, most pessimistic -2.8 ps at scan_out[18]
+   views: wolffish_pre FF pass, most pessimistic -1.1 ps at scan_in[31]
+   check-views: pass
+   ir_sum: VDD pre_sketch 1.251 % + wolffish_pre 0.739 % = 1.991 % (at most 3.0 %)
+   ir_sum: VSS pre_sketch 1.256 % + wolffish_pre 0.919 % = 2.175 % (at most 3.0 %)
+   test-eco-ir-sources-bad: pass, the moved feed was refused
 
-The rest of the revision's view check (the partition at FF and the top's own view) and the IR sum of both revised levels had not ended when this record was written.
+Every own check of revision 1 passed. The steps of ``eco-checks`` ran in two groups, those that read no sign-off of the top beside that sign-off and the rest after it, with the same targets as ``make eco-checks``.
 
 Hand-off
 --------

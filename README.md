@@ -4,7 +4,7 @@ wolffish-PRE is the prefix reputation engine of one 400GbE pipeline of a DDoS sc
 
 ![wolffish_pre routed](runs/wolffish_pre_routed.png)
 
-Release 1.1 is the commit that adds its run record, `runs/signoff_release11_run.rst`. It carries the sweep period change in `pre_issue` into both revisions. Both levels of the base and of revision 1 were rebuilt to GDS with it and judged, in one clone and in steps, on files equal to those of commit `e216af2` for every build step; it was not one `make signoff` from a clean clone (the run record says which step ran on which commit). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of the base passes, and so does every own check of revision 1 that ended in the run (four-state, the ECO checks, scan shift, SLVT, the clock and flat timing); its view check, its IR sum and the hand-off read-back had not ended when the record was written. The top is therefore **not signed off** by the command, and only its `ir` item is open.
+Release 1.1 is the commit that adds its run record, `runs/signoff_release11_run.rst`. It carries the sweep period change in `pre_issue` into both revisions. Both levels of the base and of revision 1 were rebuilt to GDS with it and judged, in one clone and in steps, on files equal to those of commit `e216af2` for every build step; it was not one `make signoff` from a clean clone (the run record says which step ran on which commit). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The read-back of the hand-off folders had not ended when the record was written. The top is therefore **not signed off** by the command, and only its `ir` item is open.
 
 ## Releases
 
@@ -34,7 +34,7 @@ The figures come from the Release 1.1 run (`runs/signoff_release11_run.rst`), wh
 | Outline and starting utilization | partition 2:1 at 47%, top 3:2 | 159.516 by 81.000 um, 2.00:1, 46.9% | unchanged | 332.100 by 221.400 um, 1.5000:1 | unchanged | `doc/plan.rst`, `make wolffish_pre-check`, sign-off's `frozen` |
 | Channels between partitions | at most 12 um | | | 11.904 and 11.880 um | unchanged | `make wolffish_pre-check` |
 | Pin sides | inputs west, results east, clock at the southwest corner | pass | unchanged | pass | unchanged | `make wolffish_pre-check`, CI, `frozen` |
-| Static IR drop, each rail, both levels added | 3% (1.5% each) | 1.25% (VDD), 1.26% (VSS), fed at the top's strap crossings | 1.25%, 1.26% | 1.99% (VDD), 2.17% (VSS), summed | not ended in the run, summed | `make check-ir-sum`, `eco-check-ir-sum` |
+| Static IR drop, each rail, both levels added | 3% (1.5% each) | 1.25% (VDD), 1.26% (VSS), fed at the top's strap crossings | 1.25%, 1.26% | 1.99% (VDD), 2.17% (VSS), summed | 1.99% (VDD), 2.18% (VSS), summed | `make check-ir-sum`, `eco-check-ir-sum` |
 | DRC and LVS | clean | clean | clean | clean | clean | sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | sign-off |
 | Mutants caught, all and control | 85%, 70% | 29 of 30, 19 of 20 (28 and 18 by the design's own bench alone) | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
@@ -80,7 +80,7 @@ Revision 1: the two functional changes are specified, reviewed (eight findings, 
 Open:
 
 - The top's `ir` check in both revisions, a fault of the command (`signoff/pending`, `runs/ir_drop.rst`). The project's IR sum of both levels stands in for it.
-- Release 1.1 was not made by one `make signoff` from a clean clone. Its base comes from the third candidate run, on `f064895` and `b7d96f1`, and its revision 1 and the partition's second sign-off from the same clone on `c4e8583` and `e216af2` (`runs/signoff_release11_run.rst`). The build inputs of every step equal those of `e216af2`. Revision 1's view check and IR sum, and the read-back of the hand-off folders, had not ended when the record was written. The earlier candidates are recorded in `runs/signoff_candidate_run.rst`, `runs/signoff_candidate2_run.rst` and `runs/signoff_candidate3_run.rst`.
+- Release 1.1 was not made by one `make signoff` from a clean clone. Its base comes from the third candidate run, on `f064895` and `b7d96f1`, and its revision 1 and the partition's second sign-off from the same clone on `c4e8583` and `e216af2` (`runs/signoff_release11_run.rst`). The build inputs of every step equal those of `e216af2`. The read-back of the hand-off folders in fresh sessions, and the hand-off's bad-input tests, had not ended when the record was written; both hand-off folders were written, each with its SDC checked against the source constraints. The earlier candidates are recorded in `runs/signoff_candidate_run.rst`, `runs/signoff_candidate2_run.rst` and `runs/signoff_candidate3_run.rst`.
 - The top's scan feed-throughs have little margin before the repair on the extracted wires. A one-gate change of the RTL moved them from +17.5 to -19.8 ps after the route (`runs/sweep_period_build.rst`), and the repair, which now sizes cells only at the top (`ECO_SIZE_ONLY`), brought them to +16.2 ps at sign-off. Placing the port buffers at their pins before global placement has not been tried.
 - Mutant 6 of the partition survives. `make proof-lane-swap` proves it equal to the design with two lanes of row 1 swapped, which no port can see (`doc/verification.rst`). Control mutant 97 of the partition, which loses the reset of `lookup_stage`, is caught by the partition bench's `short_reset` run. Control mutant 104 loses the reset of the row history's shift and changes no output, because the entries it leaves behind shift out before any later operation reads them. `tb/lane_swap_proof.py` with no row swapped proves it equivalent. Sign-off proved it in one run, set it aside in another and left it undecided in earlier ones, so it can show as a survivor again (`doc/verification.rst`, Known survivors).
 - The memories of the partition lead their rows by less than the plan's 60 ps, so the partition's hold is met by repair rather than by the tree.
