@@ -4,7 +4,7 @@ wolffish-PRE is the prefix reputation engine of one 400GbE pipeline of a DDoS sc
 
 ![wolffish_pre routed](runs/wolffish_pre_routed.png)
 
-Release 1.1 is the commit that adds its run record, `runs/signoff_release11_run.rst`. It carries the sweep period change in `pre_issue` into both revisions. Both levels of the base and of revision 1 were rebuilt to GDS with it and judged, in one clone and in steps, on files equal to those of commit `e216af2` for every build step; it was not one `make signoff` from a clean clone (the run record says which step ran on which commit). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The read-back of the hand-off folders had not ended when the record was written. The top is therefore **not signed off** by the command, and only its `ir` item is open.
+Release 1.1 is commit `f666f56`, with its run record `runs/signoff_release11_run.rst`; later commits change only this README. It carries the sweep period change in `pre_issue` into both revisions. Both levels of the base and of revision 1 were rebuilt to GDS with it and judged, in one clone and in steps, on files equal to those of commit `e216af2` for every build step; it was not one `make signoff` from a clean clone (the run record says which step ran on which commit). The partition gives SIGNOFF PASS in both revisions. The top gives SIGNOFF OPEN in both revisions, on `ir` alone, which is a fault of the command: it puts most of each partition's current on one node of one strap at the partition's centre. The project's IR sum of both levels stands in for it (`signoff/pending`, `runs/ir_drop.rst`). Every own check of both revisions passes. The read-back of the hand-off folders had not ended when the record was written. The top is therefore **not signed off** by the command, and only its `ir` item is open.
 
 ## Releases
 
@@ -13,7 +13,7 @@ A release is named by its commit, because a tag does not travel with the reposit
 | Release | Commit | What changed | `pre_sketch` | `pre_sketch` revision 1 | `wolffish_pre` | `wolffish_pre` revision 1 | Run record |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `cad503d` | Both levels and revision 1 to GDS, hand-off views | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release_run.rst` |
-| 1.1 | the commit that adds its run record | The sweep period change in both revisions, the partition bench's `short_reset` run, the top rebuilt from synthesis and both revisions' ECOs run again | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release11_run.rst`, with the base from `runs/signoff_candidate3_run.rst` |
+| 1.1 | `f666f56` | The sweep period change in both revisions, the partition bench's `short_reset` run, the top rebuilt from synthesis and both revisions' ECOs run again | PASS | PASS | OPEN, `ir` only (tool fault) | OPEN, `ir` only (tool fault) | `runs/signoff_release11_run.rst`, with the base from `runs/signoff_candidate3_run.rst` |
 
 ## Targets
 
